@@ -295,8 +295,8 @@ Timing seen at the ports
    * - Decode attempt
      - under 800 clk_core cycles
      - status word bits 9:0
-   * - Last sample of a burst at position 2 or 3 to the ``rf_ctrl[1]`` pulse of the
-       attempt after it
+   * - Last sample of a burst at position 1, 2 or 3 (the second to fourth burst) to the
+       ``rf_ctrl[1]`` pulse of the attempt that runs after it
      - at most 1,200 clk_core cycles, with ``blk_ready`` high
      - at the ports
 

@@ -348,9 +348,11 @@ Latency
 -------
 
 At the fastest input rate a burst arrives every 827 clk_core cycles (157 words at
-26 MHz). The bound below is stated with ``blk_ready`` high.
+26 MHz). The bound below holds for every burst after which an attempt runs, at
+positions 1 and 2 (the second and third bursts, with early decoding) and 3, and is
+stated with ``blk_ready`` high.
 
-.. list-table:: From the last sample of burst 2 or 3 to the attempt's end (clk_core cycles)
+.. list-table:: From the last sample of a burst to the end of the attempt after it (clk_core cycles)
    :header-rows: 1
 
    * - Step

@@ -1,0 +1,127 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work began, from the requirements
+and the plan alone, by working concrete cases through it. A second reading of the plan
+added cases 11 to 14. Each fault below is fixed in :doc:`plan` or :doc:`interface`,
+and the last column names the bench run (``+test=NAME``), check or flow run that
+shows the fix. Severity is that of the fault in the plan as reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 18
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Test or run
+   * - 1
+     - high
+     - A one-cycle ``core_rst_n`` pulse can fall between two clk_fe edges. The core
+       clears its free toggles while the front end keeps its full toggles, so the core
+       takes a buffer that is still being written, and ownership stays inverted.
+     - A core reset resets the whole clk_fe domain asynchronously through the same
+       port, and the front end is released only after the core side has cleared.
+       ``smp_ready`` falls at once.
+     - ``core_reset`` (one-cycle resets at several clk_fe phases, a transfer in the
+       first cycle after each), ``fe_reset``
+   * - 2
+     - high
+     - A block that passed early got a second, final attempt at the next tag, sent a
+       second record and raised ``rf_ctrl[0]`` during the next block. A final attempt
+       placed ahead of the next block's equalization exceeded 1,200 cycles.
+     - A pass closes the block. A block that ends unpassed gets a final attempt only
+       if its set of bursts was never attempted. That attempt is due at the new block's
+       first hand-over, before any early attempt of the new block can be due, and the
+       equalizer runs beside it. The worst case is 971 cycles (see Latency in
+       :doc:`plan`).
+     - ``early_pass``, ``tag_end`` (latency checked)
+   * - 3
+     - high
+     - The equalization budget added up to 250 cycles against a bound of under 250.
+     - Equalization runs from the first buffer read to the last bank write, budgeted
+       at 64 + 160 + ``SOVA_DEPTH`` - 4 cycles. The hand-over counts only toward
+       latency.
+     - ``workload`` (``FIGURE equalize_cycles``)
+   * - 4
+     - high
+     - Nothing at the ports showed the end of equalization or the length of an
+       attempt, so the cycle figures could not be measured.
+     - The status word carries the attempt's cycle count and the longest
+       equalization of the bursts used.
+     - every run that prints the figures
+   * - 5
+     - high
+     - Metal1 and Metal5 are both horizontal in this kit, so Metal5 straps would reach
+       few rails.
+     - The rails join TopMetal1 vertical straps by via stacks at every crossing.
+       Metal5 straps run only over the macro rows.
+     - power grid and IR checks on the first routed layout
+   * - 6
+     - medium
+     - A short burst packet would be equalized with stale samples, and a header inside
+       an open packet had no rule.
+     - A header closes and drops an open packet. Bursts of any length but 157 words,
+       configuration packets of the wrong length, stray words and unknown kinds are
+       dropped, and a dropped burst is missing.
+     - ``malformed``
+   * - 7
+     - medium
+     - With a gate per configuration register, a new threshold register would have no
+       gated leaf that opens on its write.
+     - The configuration registers share one unit gate that opens on any write, with
+       an enable multiplexer per register and no inferred gates.
+     - clock-tree leaf report after the first clock tree
+   * - 8
+     - medium
+     - The equalizer units filled the west half at 52 to 60% while the east sat at
+       21%.
+     - The equalizer region is sized from the synthesized areas, so that no region is
+       more than 10 points over the average density.
+     - placement density map of the first placement
+   * - 9
+     - medium
+     - Soft values had no stated width, and a 16-bit decoder metric could overflow.
+     - Soft values are saturated to 8 bits (at most 127 in magnitude), so the largest
+       terminated metric is 57,912.
+     - ``full_scale``
+   * - 10
+     - medium
+     - The limits set 64,000 cells against an estimate of 32,000, and bound neither
+       crossings nor clock-tree figures.
+     - Not changed. The count is an estimate until trial synthesis and the limit is a
+       ceiling. The size is held to 32,000 by ``SOVA_DEPTH`` and recorded at each
+       synthesis. Crossings are listed in the sign-off configuration with a shift-mode
+       entry first, and insertion delay and skew are measured by a script of the
+       project over every sink.
+     - cell counts in ``runs/``, the crossings check in both modes
+   * - 11
+     - high
+     - A clk_fe reset cleared the core's side of the queue asynchronously. Registers
+       that sample it in the same cycle could disagree, for example the estimator
+       started and the sequencer not, and a gate's latch could pass a short pulse.
+     - clk_core sees ``fe_rst_n`` only through a reset synchronizer followed by a
+       two-stage synchronizer, and clears its side synchronously. The front end is
+       held in reset until that clear has ended.
+     - the crossings check (reset scheme), ``fe_reset``
+   * - 12
+     - high
+     - A block without early decoding had its final attempt at the next tag, passed,
+       and raised ``rf_ctrl[0]`` while the radio received the next block.
+     - ``rf_ctrl[0]`` rises only for a pass of the current block.
+     - ``tag_end``
+   * - 13
+     - high
+     - With ``blk_ready`` low, new bursts could overwrite the soft values of a block
+       whose attempt was stopped before its traceback.
+     - A burst is equalized only when its bank half belongs to its own block or to one
+       with no attempt due, waiting or running. Otherwise it stays in its buffer.
+     - ``backpressure``
+   * - 14
+     - medium
+     - A clk_core reset in the middle of a record left the receiver counting words out
+       of place for good.
+     - A reset ends the record. The receiver drops the partial record and counts the
+       next word as a status word.
+     - ``core_reset`` (monitor kept running across the reset)
