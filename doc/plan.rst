@@ -222,7 +222,10 @@ Viterbi decoder
    state 4096. Predecessors and tie rule are as in the equalizer. One decision bit per
    state and step (1 when ``P1`` survives) forms a 16-bit word, written to the
    traceback store at the step's address. The terminated-path metric is the metric of
-   state 0 after step 227. It is at most 228 times 254, which is 57,912.
+   state 0 after step 227. It is at most 228 times 254, which is 57,912, so 16 bits
+   never overflow. The real bound is lower: the two branches that leave a state carry
+   opposite code bits, so the cheaper one costs at most 127, and the terminated path
+   costs at most 224 times 127 plus 4 times 254, which is 29,464.
 
 Traceback
    Starting from state 0 after step 227, step ``k`` from 227 down to 0 gives
