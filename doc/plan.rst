@@ -219,7 +219,8 @@ Viterbi decoder
    against soft values ``s0`` and ``s1`` is ``pen(c0, s0) + pen(c1, s1)``, where
    ``pen(0, s) = max(-s, 0)`` and ``pen(1, s) = max(s, 0)``. Path metrics are 16-bit
    distances that never wrap. Before step 0 state 0 has metric 0 and every other
-   state 4096. Predecessors and tie rule are as in the equalizer. One decision bit per
+   state 4096. Predecessors are as in the equalizer, and the smaller sum survives,
+   ``P0`` on a tie, by plain unsigned comparison. One decision bit per
    state and step (1 when ``P1`` survives) forms a 16-bit word, written to the
    traceback store at the step's address. The terminated-path metric is the metric of
    state 0 after step 227. It is at most 228 times 254, which is 57,912, so 16 bits
@@ -229,7 +230,9 @@ Viterbi decoder
 
 Traceback
    Starting from state 0 after step 227, step ``k`` from 227 down to 0 gives
-   ``u(k) = T >> 3`` and the previous state ``2 (T mod 8) + decision``. The bits
+   ``u(k) = T >> 3`` and the previous state ``2 (T mod 8) + decision``. The
+   decision word of step 0 is never needed, because ``u(0)`` is the top bit of the
+   state that step 1 leads back to. The bits
    ``u(0) .. u(183)`` are the data bits.
 
 Fire check
