@@ -49,7 +49,7 @@ EQ_WALL_S ?= 3600
 EQ_THREADS ?= 4
 EQ_LIBS = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIBS),'$(realpath $(lib))')))
 
-eqcheck:
+equiv:
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(SYNTH_CMD) ref --top pchd -G SOVA_DEPTH=$(SOVA_DEPTH) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
@@ -76,5 +76,5 @@ eqcheck:
 	  "log_file: 'eqcheck.log'" > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQ_CMD) --config job.yaml
 
-.PHONY: synth eqcheck FORCE
+.PHONY: synth equiv FORCE
 FORCE:
