@@ -1,0 +1,6 @@
+run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
+synth-d12,uncommitted,synthesis,-1.568,-596.781,,,,751520.9,27358,"SOVA_DEPTH 12, 26453 logic cells, build/synth; ideal clocks and fan-out wires, layout estimate met by 0.08 ns; proved equivalent to the RTL"
+sweep-d8,uncommitted,synthesis,-1.058,-415.111,,,,700904.4,24088,"SOVA_DEPTH 8, 23589 logic cells; layout estimate met by 0.09 ns"
+sweep-d12,uncommitted,synthesis,-1.636,-573.517,,,,745461.1,27229,"SOVA_DEPTH 12, 26265 logic cells; layout estimate met by 0.07 ns"
+sweep-d16,uncommitted,synthesis,-1.449,-539.418,,,,796410.1,30611,"SOVA_DEPTH 16, 29480 logic cells; layout estimate met by 0.10 ns"
+sweep-d20,uncommitted,synthesis,-1.271,-401.477,,,,851881.4,34275,"SOVA_DEPTH 20, 32822 logic cells; layout estimate met by 0.06 ns"
