@@ -304,9 +304,21 @@ Blocks and halves
    values never overwrite those of the block before it. After a clk_core reset the
    first block takes half 0.
 
+Taking a burst
+   The packet reader offers one burst at a time and reads no further packet until the
+   sequencer has started or dropped it, so configuration writes keep their packet
+   order. A burst with the current block's tag is taken at once. A burst with another
+   tag is taken only when no equalization is running and the block that last used the
+   other bank half has no attempt due, running or waiting before its traceback. Until
+   then it stays in its buffer, and the end of the current block, its final attempt and
+   the fall of ``rf_ctrl[0]`` wait with it. Because no equalization runs at a block
+   end, the set of bursts of the ending block is complete when it is judged.
+
 Bursts that are dropped
    A burst of the current block is dropped unprocessed when the block has closed, or
-   when its position is not above the highest position taken so far in the block.
+   when its position is not above the highest position taken so far in the block. A
+   taken burst that is still waiting for the equalizer is dropped when its block
+   closes.
 
 Attempts
    The block's early-decoding setting is the ``CTRL.EARLY`` bit as it stands when the
@@ -316,6 +328,13 @@ Attempts
    equalized so far. A due attempt that has not started is replaced by a newer one of
    the same block, which uses more bursts. Attempts run one at a time, in the order in
    which they became due.
+
+   The set of bursts is read when the attempt starts its forward pass, which gives the
+   replacement without a queue. Of two due attempts, the one of the older block always
+   became due first and runs first. A burst whose equalization is aborted by a clk_fe
+   reset is not in the set. A block whose every burst was lost that way still has a set
+   that was never attempted, so its final attempt runs with no bursts, reads zeros,
+   fails and sends the block's record with an empty mask and ``rf_ctrl[3:2]`` at 0.
 
 Block end
    When a block ends without having passed, it gets a final attempt only if its set of
@@ -333,14 +352,27 @@ Bank access
    running, waiting before its traceback or due. Otherwise the burst stays in its
    buffer, and once both buffers are full the front end holds ``smp_ready`` low.
 
+   The rule also holds the other way. An attempt of the older block does not start its
+   forward pass while an equalization writes a bank that the attempt reads, which can
+   happen only at the same position in the other half. An attempt also starts no
+   earlier than the cycle after an equalization ends.
+
 Records
    Every block that took at least one burst sends exactly one record. A record is
    written when an attempt ends and is sent when it is known to be the block's last:
    at once after a pass, after the attempt following position 3, and after the final
    attempt at a block end. The record of a failed early attempt is held and is
    replaced by the block's next attempt, or sent when the block ends with no attempt
-   due. While a record is being sent, the next attempt finishes its forward pass and
-   then waits before its traceback.
+   due or in progress. An attempt that ends after its block has ended, with no further
+   attempt of that block due, sends its record at once. While a record is being sent,
+   the next attempt finishes its forward pass and then waits before its traceback.
+
+Cycle counts
+   The equalization count is the cycle of the sequence estimator's last soft value
+   minus the cycle in which the equalization was started. The attempt count is the
+   number of cycles from its first bank read to its Fire result, both included, less
+   the cycles that lie between the end of its forward pass and the start of its
+   traceback. Both counts saturate at the largest value of their field.
 
 Radio control
    ``rf_ctrl[1]`` pulses for one cycle when an attempt ends. ``rf_ctrl[3:2]`` gives the
@@ -348,7 +380,10 @@ Radio control
    next. ``rf_ctrl[0]`` rises when an attempt of the current block passes and falls
    when the packet reader takes a burst with another tag. A pass of a block that has
    already ended does not raise it, because the radio is then receiving the next
-   block, and that block would be lost.
+   block, and that block would be lost. A burst with another tag is not taken in the
+   cycle in which an attempt ends, so when both meet, the pass comes first and
+   ``rf_ctrl[0]`` is high for one cycle before it falls. The pulse of ``rf_ctrl[1]``
+   comes two cycles after the Fire result.
 
 Latency
 -------
