@@ -597,7 +597,7 @@ module pchd_tb;
     end
 
     // Latency to the edge that launched the pulse, one before the edge that samples it
-    if (!stall_run && index >= 0 && position >= 2'd2) begin
+    if (!stall_run && index >= 0 && position >= 2'd1) begin
       tag = expected_attempt[index][15:8];
       if (port_block_valid && tag == port_block_tag && port_burst_valid[position]) begin
         latency = core_cycle - 1 - port_burst_cycle[position];
