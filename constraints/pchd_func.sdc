@@ -83,3 +83,16 @@ set free_sync [get_cells u_fe_if.u_free_sync*.meta*]
 set_max_delay -ignore_clock_latency 7.299 -from $free_toggles -to $free_sync
 # The synchronizer's first stage may sample the toggle at any phase.
 set_false_path -hold -from $free_toggles -to $free_sync
+
+# Scan ports
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+# Bound the scan ports like asynchronous ports in operation. scan_en is 0, so the chains carry no function here,
+# and these ports have a budget only in shift mode.
+set_max_delay -ignore_clock_latency 7.299 -from $scan_inputs
+# The scan inputs have no clock to hold against in operation.
+set_false_path -hold -from $scan_inputs
+# Bound the scan outputs in the same way, since nothing samples them in operation.
+set_max_delay -ignore_clock_latency 7.299 -to $scan_outputs
+# Nothing samples the scan outputs in operation, so they have no hold to keep.
+set_false_path -hold -to $scan_outputs

@@ -4,3 +4,4 @@ sweep-d8,uncommitted,synthesis,-1.058,-415.111,,,,700904.4,24088,"SOVA_DEPTH 8, 
 sweep-d12,uncommitted,synthesis,-1.636,-573.517,,,,745461.1,27229,"SOVA_DEPTH 12, 26265 logic cells; layout estimate met by 0.07 ns"
 sweep-d16,uncommitted,synthesis,-1.449,-539.418,,,,796410.1,30611,"SOVA_DEPTH 16, 29480 logic cells; layout estimate met by 0.10 ns"
 sweep-d20,uncommitted,synthesis,-1.271,-401.477,,,,851881.4,34275,"SOVA_DEPTH 20, 32822 logic cells; layout estimate met by 0.06 ns"
+place-01,uncommitted,place,0.530,0.000,-0.368,0.0953,,498388,31074,"SOVA_DEPTH 12, make flow on build/synth/pchd.v; ideal clocks, 5% OCV; data setup 0.530, recovery 1.571; hold before any tree; 16 unconstrained scan endpoints fail the gate; capture registers within 47.6 um"

@@ -1,0 +1,218 @@
+# Shared procedures of the layout scripts
+
+# Read the slow corner's timing views
+proc read_libraries {} {
+  global slow_libs
+  foreach lib $slow_libs {
+    read_liberty $lib
+  }
+}
+
+# Expand port patterns to names
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# Add up cell areas in square microns
+proc instance_area {insts} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  return $area
+}
+
+# Collect the cells of some units
+proc unit_members {unit_of units} {
+  set block [ord::get_db_block]
+  set found {}
+  dict for {name unit} $unit_of {
+    if {[lsearch -exact $units $unit] >= 0} {
+      lappend found [$block findInst $name]
+    }
+  }
+  return $found
+}
+
+# Assign every cell to a unit, by name or else by its neighbours
+# A flat netlist names only the registers by their unit, so each unnamed cell takes the unit
+# that most of its neighbours have; nets of many pins (clocks, resets, enables) are skipped.
+proc assign_units {units} {
+  set block [ord::get_db_block]
+  set pattern "^([join $units |])\[./\]"
+  set unit_of [dict create]
+  set open {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[regexp $pattern [$inst getName] match unit]} {
+      dict set unit_of [$inst getName] $unit
+    } else {
+      lappend open $inst
+    }
+  }
+  for {set round 0} {$round < 40 && [llength $open] > 0} {incr round} {
+    set still_open {}
+    set found [dict create]
+    foreach inst $open {
+      set votes [dict create]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 24} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set name [[$other getInst] getName]
+          if {[dict exists $unit_of $name]} {
+            dict incr votes [dict get $unit_of $name]
+          }
+        }
+      }
+      if {[dict size $votes] == 0} {
+        lappend still_open $inst
+        continue
+      }
+      set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+      dict set found [$inst getName] $best
+    }
+    set unit_of [dict merge $unit_of $found]
+    if {[llength $still_open] == [llength $open]} {
+      break
+    }
+    set open $still_open
+  }
+  return $unit_of
+}
+
+# Put loose cells into the region they stand in
+# Legalization keeps cells without a group out of every region, so buffers that repairs add
+# inside a region join its group first.
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set regions {}
+  foreach region [$block getRegions] {
+    set groups [$region getGroups]
+    if {[llength $groups] > 0} {
+      lappend regions [list [$region getBoundaries] [lindex $groups 0]]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach entry $regions {
+      lassign $entry boxes group
+      foreach box $boxes {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $group addInst $inst
+          incr joined
+          break
+        }
+      }
+      if {[$inst getGroup] ne "NULL"} {
+        break
+      }
+    }
+  }
+  puts "Region members added: $joined"
+}
+
+# Trace a clock pin back to its port
+proc clock_port {iterm} {
+  for {set level 0} {$level < 32} {incr level} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set iterm [$driver findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$driver findITerm A]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Find the macro pin behind a register input, through buffers and inverters
+proc macro_driver {iterm} {
+  for {set level 0} {$level < 4} {incr level} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return $driver
+    }
+    set inputs {}
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isInputSignal]} {
+        lappend inputs $candidate
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set iterm [lindex $inputs 0]
+  }
+  return ""
+}
+
+# List the read-data capture registers with the macro pins they sample
+proc capture_registers {} {
+  global north_row south_row capture_register_pattern
+  set pattern "^([join [concat $north_row $south_row] |])\[./\]$capture_register_pattern"
+  set pairs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp $pattern [$inst getName]] || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set pin [macro_driver [$inst findITerm D]]
+    if {$pin ne ""} {
+      lappend pairs [list $inst $pin]
+    }
+  }
+  return $pairs
+}
+
+# Measure from a macro pin to a register's data pin
+proc pin_distance {pin register} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set from [$pin getBBox]
+  set to [[$register findITerm D] getBBox]
+  return [expr {(abs([$from xCenter] - [$to xCenter]) + abs([$from yCenter] - [$to yCenter])) / double($dbu)}]
+}

@@ -1,0 +1,108 @@
+# Placement of pchd
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
+set_thread_count $thread_count
+
+# Read the grid and the constraints
+read_libraries
+read_db $flow_dir/pdn.odb
+read_sdc $sdc_file
+set_timing_derate -early [expr {1.0 - $ocv_derate}]
+set_timing_derate -late [expr {1.0 + $ocv_derate}]
+source $rc_file
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
+
+# Set each read-data register in front of the macro pin it samples
+# The registers are placed row by row just past the keep-out and held fixed through global
+# placement, so that the rest of each wrapper settles around them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set keepout [expr {round($macro_keepout * $dbu)}]
+set taken [dict create]
+set captures [capture_registers]
+foreach pair [lsort -command {apply {{a b} {
+    expr {[[[lindex $a 1] getBBox] xCenter] - [[[lindex $b 1] getBBox] xCenter]}
+  }}} $captures] {
+  lassign $pair register pin
+  set macro [$pin getInst]
+  set box [$macro getBBox]
+  set width [[$register getMaster] getWidth]
+  set pin_box [$pin getBBox]
+  $register setOrient R0
+  $register setLocation 0 0
+  set offset [[[$register findITerm D] getBBox] xCenter]
+  set x [expr {$site_width * (([$pin_box xCenter] - $offset + $site_width / 2) / $site_width)}]
+  set core_ly [[$block getCoreArea] yMin]
+  for {set row 0} {$row < 4} {incr row} {
+    switch [$macro getOrient] {
+      MX {
+        set y [expr {$core_ly + $row_height * (([$box yMax] + $keepout - $core_ly + $row_height - 1) / $row_height + $row)}]
+      }
+      R270 {
+        set x [expr {$site_width * (([$box xMin] - $keepout) / $site_width) - ($row + 1) * $width}]
+        set y [expr {$core_ly + $row_height * (([$pin_box yCenter] - $core_ly) / $row_height)}]
+      }
+      default {
+        set y [expr {$core_ly + $row_height * (([$box yMin] - $keepout - $core_ly) / $row_height - 1 - $row)}]
+      }
+    }
+    set free 1
+    foreach span [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}] {
+      if {$x < [lindex $span 1] && [lindex $span 0] < $x + $width} {
+        set free 0
+      }
+    }
+    if {$free} {
+      break
+    }
+  }
+  dict lappend taken $y [list $x [expr {$x + $width}]]
+  $register setOrient [expr {($y - $core_ly) / $row_height % 2 ? "MX" : "R0"}]
+  $register setLocation $x $y
+  $register setPlacementStatus FIRM
+}
+puts "Capture registers set before their pins: [llength $captures]"
+
+# Place globally
+global_placement -timing_driven -density $place_density
+foreach pair $captures {
+  [lindex $pair 0] setPlacementStatus PLACED
+}
+puts "Global placement done"
+
+# Stitch the scan chains by location
+source [file join [file dirname [info script]] stitch.tcl]
+
+# Repair slew, load and setup
+# The design limits on fan-out and slew are repair targets for this stage only. Without them the
+# reset and scan enable nets, each of some 3,700 pins, were buffered as long chains of weak cells.
+set_max_fanout $repair_max_fanout [current_design]
+set_max_transition $repair_max_slew [current_design]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# Repair slew and load again where sizing for setup left weak drivers
+repair_design
+
+# Legalize
+join_regions
+detailed_placement
+check_placement -verbose
+
+# Report the placed timing
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
+report_checks -path_delay max -fields {fanout cap} -digits 3
+
+# Save the placement
+write_db $flow_dir/place.odb
+write_def $flow_dir/place.def
+write_verilog $flow_dir/place.v
+puts "Placement saved"

@@ -1,0 +1,96 @@
+# Layout settings of pchd
+
+# Design and run
+set design pchd
+set thread_count 4
+set netlist $::env(FLOW_NETLIST)
+set sdc_file $::env(FLOW_SDC)
+set flow_dir $::env(FLOW_DIR)
+
+# Kit views
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set macro_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
+set slow_libs [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach master $macro_masters {
+  lappend slow_libs $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set site CoreSite
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+set tie_low {sg13g2_tielo L_LO}
+
+# Floorplan
+set core_utilization 0.46
+set utilization_tolerance 0.02
+set width_over_height 1.5
+set core_margin_x 10.08
+set core_margin_y 11.34
+set macro_spacing 10
+set macro_keepout 30
+set north_row {u_bbuf0 u_sbank0 u_sbank1 u_tbmem}
+set south_row {u_bbuf1 u_sbank2 u_sbank3}
+set east_macro u_tbmem
+set capture_distance 50
+set capture_register_pattern {rd_data}
+
+# Pins
+set pin_layer Metal3
+set west_pins {smp_data* smp_valid smp_ready clk_fe fe_rst_n scan_in[7] scan_out[7]}
+set east_pins {blk_data* blk_valid blk_ready rf_ctrl* clk_core core_rst_n scan_en test_mode
+  scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+  scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}
+
+# Regions
+set front_end_units {u_fe_if u_pkt_rd}
+set equalizer_units {u_chan_est u_bmu u_sova}
+set deinterleaver_units {u_deint}
+set decoder_units {u_vit u_tb_fire u_result u_seq u_cfg}
+set soft_banks {u_sbank0 u_sbank1 u_sbank2 u_sbank3}
+set equalizer_excess 0.06
+set minimum_region_width 40.0
+set region_excess_limit 0.10
+
+# Routing layers
+set signal_layer_bottom Metal2
+set signal_layer_top Metal5
+set supply_pin_layer TopMetal1
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Scan
+set scan_swap {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_enable_port scan_en
+set core_chains {0 1 2 3 4 5 6}
+set fe_chain 7
+set core_clock_port clk_core
+set fe_clock_port clk_fe
+set sync_first_stage_regexp {[./]meta([$_\[]|$)}
+
+# Power grid
+set rail_width 0.44
+set strap_width 3.6
+set strap_pitch 50.4
+set strap_offset 12.6
+set macro_strap_width 4.0
+set macro_strap_pitch 24.0
+set macro_strap_offset 6.0
+
+# Placement
+set place_density 0.55
+set ocv_derate 0.05
+set setup_margin 0.0
+set repair_max_fanout 24
+set repair_max_slew 0.6
+
+# Reports
+set worst_path_count 10
+set wire_cause_length 400.0
+set fanout_cause_count 16
+set picture_width 480
