@@ -70,7 +70,12 @@ unset_path_exceptions -from [get_ports {core_rst_n fe_rst_n}]
 set_input_delay -7.299 -clock clk_core [get_ports {core_rst_n fe_rst_n test_mode}]
 
 # Build the netlist with the stages for equivalence
-synthesize -stages $out_dir/hints
+set build_options [list -effort [setting SYNTH_EFFORT medium]]
+set build_period [setting SYNTH_PERIOD ""]
+if {$build_period ne ""} {
+  lappend build_options -period $build_period
+}
+synthesize {*}$build_options -stages $out_dir/hints
 write_hints $out_dir/hints
 write_register_record $out_dir/registers.tsv
 
