@@ -521,6 +521,7 @@ Size
 
 The parameter ``SOVA_DEPTH`` sets the soft-output window, planned at 12 and accepted
 from 8 to 20. Each step adds 16 hard bits, 16 reliabilities and their compare and
-select, and one cycle of flush. It is set after the first synthesis to come nearest
-32,000 cells, buffers and ties aside, while equalization stays under 250 cycles. The
-counts are in ``runs/``.
+select, about 800 cells, and one cycle of flush. It was set after the first synthesis
+to come nearest 32,000 cells, buffers and ties aside, while equalization stays under
+250 cycles. The chosen depth is 19, which gives 31,883 logic cells and 214 cycles of
+equalization. The counts at each depth tried are in ``runs/synthesis.rst``.

@@ -7,7 +7,7 @@ import os
 import random
 import sys
 
-SOVA_DEPTH = 12
+SOVA_DEPTH = 19
 
 TRAINING_SEQUENCES = [
     "00100101110000100010010111",

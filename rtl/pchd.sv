@@ -1,6 +1,6 @@
 // Paging-channel equalizer and decoder
 module pchd #(
-  parameter int SOVA_DEPTH = 12
+  parameter int SOVA_DEPTH = 19
 ) (
   input  logic        clk_core,
   input  logic        core_rst_n,

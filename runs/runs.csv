@@ -5,3 +5,6 @@ sweep-d12,uncommitted,synthesis,-1.636,-573.517,,,,745461.1,27229,"SOVA_DEPTH 12
 sweep-d16,uncommitted,synthesis,-1.449,-539.418,,,,796410.1,30611,"SOVA_DEPTH 16, 29480 logic cells; layout estimate met by 0.10 ns"
 sweep-d20,uncommitted,synthesis,-1.271,-401.477,,,,851881.4,34275,"SOVA_DEPTH 20, 32822 logic cells; layout estimate met by 0.06 ns"
 place-01,uncommitted,place,0.530,0.000,-0.368,0.0953,,498388,31074,"SOVA_DEPTH 12, make flow on build/synth/pchd.v; ideal clocks, 5% OCV; data setup 0.530, recovery 1.571; hold before any tree; 16 unconstrained scan endpoints fail the gate; capture registers within 47.6 um"
+sweep-d18,uncommitted,synthesis,-1.529,,,,,822198.8,32289,"SOVA_DEPTH 18, 31001 logic cells"
+sweep-d19,uncommitted,synthesis,-1.697,,,,,835866.7,33251,"SOVA_DEPTH 19, 31883 logic cells, nearest 32000; chosen"
+sweep-d20b,uncommitted,synthesis,-1.525,,,,,846393.3,33868,"SOVA_DEPTH 20, 32517 logic cells, RTL as placed in place-01"

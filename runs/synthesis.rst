@@ -106,6 +106,43 @@ is built once a burst inside a 64-cycle budget, so a second pipeline stage there
 cost no throughput. The equalizer's add-compare-select loop is next, as the plan
 expected, and then the branch metrics fed from the derotated symbol.
 
+Choice of the soft-output depth
+-------------------------------
+
+Once the whole RTL had landed, three more depths were synthesized with the same
+script. The plan's estimate of 220 cells a step is about a quarter of what each step
+costs, because a step adds 16 hard bits and 16 seven-bit reliabilities as registers
+(128 flops) with their compare and select.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SOVA_DEPTH``
+     - Cells
+     - Logic cells
+     - Area (um2)
+     - Off 32,000
+   * - 18
+     - 32,289
+     - 31,001
+     - 822,199
+     - -999
+   * - 19
+     - 33,251
+     - 31,883
+     - 835,867
+     - -117
+   * - 20
+     - 33,868
+     - 32,517
+     - 846,393
+     - +517
+
+Depth 19 comes nearest 32,000 logic cells and is now the top-level default. Its
+equalization takes 214 cycles in the bench (``FIGURE equalize_cycles``, against a
+bound of under 250), and all twelve bench runs pass against cases regenerated at that
+depth. The planned size needs no correction: 31,883 logic cells is 0.4% under 32,000.
+
 Equivalence
 -----------
 
