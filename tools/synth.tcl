@@ -8,7 +8,7 @@ proc setting {name default} {
   return $default
 }
 
-set sova_depth [setting SOVA_DEPTH 12]
+set sova_depth [setting SOVA_DEPTH 19]
 if {[llength $argv] > 0} {
   set sova_depth [lindex $argv 0]
 }

@@ -17,7 +17,7 @@ SLOW_LIBS = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib
 
 # Synthesis
-SOVA_DEPTH ?= 12
+SOVA_DEPTH ?= 19
 SYNTH_THREADS ?= 8
 SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_RTL = $(sort $(wildcard rtl/*.sv))
