@@ -190,9 +190,9 @@ set unit_of [assign_units [concat $front_end_units $equalizer_units $deinterleav
 puts "Cells assigned to units: [dict size $unit_of]"
 
 # Size the unit regions from their areas
-# The equalizer holds about three quarters of the cells, so it runs at a set margin over the
-# average density and reaches east to the soft banks. The deinterleaver keeps a strip between
-# the soft banks, and the decoder units take all that lies east of it, beside the rows too.
+# The equalizer holds about four fifths of the cells, so it runs at a set margin over the
+# average density and reaches east at least to the soft banks. The deinterleaver keeps a box
+# between the soft banks, and the decoder units take all that lies east, beside the rows too.
 proc make_region {name boxes insts} {
   global block dbu
   set region [odb::dbRegion_create $block $name]
@@ -219,7 +219,7 @@ set equalizer_density [expr {$average_density + $equalizer_excess}]
 set equalizer_ux [expr {$front_end_ux + [region_width $equalizer $equalizer_density]}]
 set deinterleaver_width [expr {max($minimum_region_width, [region_width $deinterleaver $average_density])}]
 
-# Keep the deinterleaver strip within the soft banks' span
+# Put the deinterleaver at the east end of the soft banks, in the middle third of the band
 set bank_lx $core_ux
 set bank_ux $core_lx
 foreach wrapper $soft_banks {
@@ -227,12 +227,30 @@ foreach wrapper $soft_banks {
   set bank_lx [expr {min($bank_lx, [$box xMin] / double($dbu))}]
   set bank_ux [expr {max($bank_ux, [$box xMax] / double($dbu))}]
 }
-set equalizer_ux [snap [expr {max($bank_lx, min($equalizer_ux, $bank_ux - $deinterleaver_width))}] $site_width]
-set deinterleaver_ux [expr {$equalizer_ux + $deinterleaver_width}]
 puts [format "Soft banks span x %.1f to %.1f um" $bank_lx $bank_ux]
+set deinterleaver_ly [snap [expr {$band_ly + $band_height / 3.0}] $row_height]
+set deinterleaver_uy [snap [expr {$band_uy - $band_height / 3.0}] $row_height]
+set deinterleaver_width [snap [expr {max($minimum_region_width, \
+  [instance_area $deinterleaver] / $average_density / ($deinterleaver_uy - $deinterleaver_ly))}] $site_width]
+set deinterleaver_ux [snap $bank_ux $site_width]
+set deinterleaver_lx [expr {$deinterleaver_ux - $deinterleaver_width}]
+set deinterleaver_boxes [list [list $deinterleaver_lx $deinterleaver_ly $deinterleaver_ux $deinterleaver_uy]]
+
+# Wrap the equalizer round the deinterleaver when it needs the room
+# Its east edge moves out by the area that the deinterleaver takes from it, and never
+# stops short of the soft banks.
+set taken [expr {$deinterleaver_width * ($deinterleaver_uy - $deinterleaver_ly) / $band_height}]
+set equalizer_ux [snap [expr {max($equalizer_ux + $taken, $deinterleaver_ux)}] $site_width]
+set equalizer_boxes [list \
+  [list $front_end_ux $band_ly $deinterleaver_lx $band_uy] \
+  [list $deinterleaver_lx $band_ly $equalizer_ux $deinterleaver_ly] \
+  [list $deinterleaver_lx $deinterleaver_uy $equalizer_ux $band_uy]]
+if {$equalizer_ux > $deinterleaver_ux} {
+  lappend equalizer_boxes [list $deinterleaver_ux $deinterleaver_ly $equalizer_ux $deinterleaver_uy]
+}
 
 # Give the decoder the east end, beside the macro rows too
-set decoder_boxes [list [list $deinterleaver_ux $band_ly $core_ux $band_uy]]
+set decoder_boxes [list [list $equalizer_ux $band_ly $core_ux $band_uy]]
 set south_end [expr {[[[dict get $macro_of [lindex $south_row end]] getBBox] xMax] / double($dbu) + $macro_spacing}]
 set north_end [expr {[[[dict get $macro_of [lindex $north_macros end]] getBBox] xMax] / double($dbu) + $macro_spacing}]
 if {$south_end < $core_ux - $macro_spacing} {
@@ -245,8 +263,8 @@ if {$north_end < $core_ux - $macro_spacing && [llength $east_macros] == 0} {
 # Make the regions and hold each to the density rule
 set plan [list \
   front_end [list [list $core_lx $band_ly $front_end_ux $band_uy]] $front_end \
-  equalizer [list [list $front_end_ux $band_ly $equalizer_ux $band_uy]] $equalizer \
-  deinterleaver [list [list $equalizer_ux $band_ly $deinterleaver_ux $band_uy]] $deinterleaver \
+  equalizer $equalizer_boxes $equalizer \
+  deinterleaver $deinterleaver_boxes $deinterleaver \
   decoder $decoder_boxes $decoder]
 set crowded {}
 foreach {name boxes insts} $plan {

@@ -36,32 +36,53 @@ foreach pair [lsort -command {apply {{a b} {
   $register setLocation 0 0
   set offset [[[$register findITerm D] getBBox] xCenter]
   set x [expr {$site_width * (([$pin_box xCenter] - $offset + $site_width / 2) / $site_width)}]
+
+  # Try four rows and shifts along them, and take the free spot nearest the pin
+  # The strip ends with the macro, so a register beside the last pin shifts inward.
+  set x_least [expr {$site_width * (([$box xMin] + $site_width - 1) / $site_width)}]
+  set x_most [expr {$site_width * (([$box xMax] - $width) / $site_width)}]
+  set ideal_x $x
   set core_ly [[$block getCoreArea] yMin]
+  set best {}
   for {set row 0} {$row < 4} {incr row} {
-    switch [$macro getOrient] {
-      MX {
-        set y [expr {$core_ly + $row_height * (([$box yMax] + $keepout - $core_ly + $row_height - 1) / $row_height + $row)}]
+    foreach shift {0 -1 1 -2 2 -3 3} {
+      switch [$macro getOrient] {
+        MX {
+          set cx [expr {min($x_most, max($x_least, $ideal_x + $shift * $width))}]
+          set cy [expr {$core_ly + $row_height * (([$box yMax] + $keepout - $core_ly + $row_height - 1) / $row_height + $row)}]
+        }
+        R270 {
+          set cx [expr {$site_width * (([$box xMin] - $keepout) / $site_width) - ($row + 1) * $width}]
+          set cy [expr {$core_ly + $row_height * (([$pin_box yCenter] - $core_ly) / $row_height + $shift)}]
+        }
+        default {
+          set cx [expr {min($x_most, max($x_least, $ideal_x + $shift * $width))}]
+          set cy [expr {$core_ly + $row_height * (([$box yMin] - $keepout - $core_ly) / $row_height - 1 - $row)}]
+        }
       }
-      R270 {
-        set x [expr {$site_width * (([$box xMin] - $keepout) / $site_width) - ($row + 1) * $width}]
-        set y [expr {$core_ly + $row_height * (([$pin_box yCenter] - $core_ly) / $row_height)}]
+      set free 1
+      foreach span [expr {[dict exists $taken $cy] ? [dict get $taken $cy] : {}}] {
+        if {$cx < [lindex $span 1] && [lindex $span 0] < $cx + $width} {
+          set free 0
+        }
       }
-      default {
-        set y [expr {$core_ly + $row_height * (([$box yMin] - $keepout - $core_ly) / $row_height - 1 - $row)}]
+      # Mirror the register where that brings its D pin nearer the macro pin
+      foreach flip {0 1} {
+        set pin_x [expr {$flip ? $cx + $width - $offset : $cx + $offset}]
+        set cost [expr {abs($pin_x - [$pin_box xCenter]) + $row * $row_height}]
+        if {$free && ([llength $best] == 0 || $cost < [lindex $best 0])} {
+          set best [list $cost $cx $cy $flip]
+        }
       }
-    }
-    set free 1
-    foreach span [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}] {
-      if {$x < [lindex $span 1] && [lindex $span 0] < $x + $width} {
-        set free 0
-      }
-    }
-    if {$free} {
-      break
     }
   }
+  if {[llength $best] == 0} {
+    error "no free spot for [$register getName] before its pin"
+  }
+  lassign $best cost x y flip
   dict lappend taken $y [list $x [expr {$x + $width}]]
-  $register setOrient [expr {($y - $core_ly) / $row_height % 2 ? "MX" : "R0"}]
+  set odd_row [expr {($y - $core_ly) / $row_height % 2}]
+  $register setOrient [lindex {R0 MX MY R180} [expr {$odd_row + 2 * $flip}]]
   $register setLocation $x $y
   $register setPlacementStatus FIRM
 }
@@ -69,9 +90,6 @@ puts "Capture registers set before their pins: [llength $captures]"
 
 # Place globally
 global_placement -timing_driven -density $place_density
-foreach pair $captures {
-  [lindex $pair 0] setPlacementStatus PLACED
-}
 puts "Global placement done"
 
 # Stitch the scan chains by location
@@ -93,6 +111,11 @@ repair_design
 join_regions
 detailed_placement
 check_placement -verbose
+
+# Release the capture registers, which stayed before their pins through legalization
+foreach pair $captures {
+  [lindex $pair 0] setPlacementStatus PLACED
+}
 
 # Report the placed timing
 estimate_parasitics -placement

@@ -8,9 +8,13 @@ set sdc_file $::env(FLOW_SDC)
 set flow_dir $::env(FLOW_DIR)
 
 # Kit views
+# The layout takes the flow platform's technology and cell LEFs, which the sign-off
+# command reads too. The kit's own technology LEF names its TopMetal1 via rule
+# differently, and a DEF written with it does not read back against the platform.
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set macro_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
 set slow_libs [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach master $macro_masters {
@@ -43,10 +47,10 @@ set east_pins {blk_data* blk_valid blk_ready rf_ctrl* clk_core core_rst_n scan_e
   scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}
 
 # Regions
-set front_end_units {u_fe_if u_pkt_rd}
+set front_end_units {u_fe_if u_pkt_rd u_cfg}
 set equalizer_units {u_chan_est u_bmu u_sova}
 set deinterleaver_units {u_deint}
-set decoder_units {u_vit u_tb_fire u_result u_seq u_cfg}
+set decoder_units {u_vit u_tb_fire u_result u_seq}
 set soft_banks {u_sbank0 u_sbank1 u_sbank2 u_sbank3}
 set equalizer_excess 0.06
 set minimum_region_width 40.0

@@ -77,6 +77,9 @@ module pchd_seq (
   logic             closing;
   logic             eq_end;
   logic             offer_new;
+  logic             offer_seen;
+  logic [1:0]       offer_seen_pos;
+  logic [7:0]       offer_seen_tag;
   logic             same_tag;
   logic             other_busy;
   logic             take_same;
@@ -98,7 +101,7 @@ module pchd_seq (
   logic [1:0]       due_clear;
 
   // Clock only while a burst, an equalization, an attempt or an output is pending
-  assign gate_en = offer_valid | pending | eq_busy | (att_phase != ATT_IDLE) | (|due) | fe_clear |
+  assign gate_en = offer_valid | offer_seen | pending | eq_busy | (att_phase != ATT_IDLE) | (|due) | fe_clear |
                    eq_start | rd_start | tb_start | offer_drop | rec_load | rec_release |
                    stop_set | stop_clear;
 
@@ -117,17 +120,33 @@ module pchd_seq (
   assign passed  = tb_pass;
   assign closing = passed | att_mask[3];
 
+  // Register the packet reader's offer
+  // The packet reader sits at the west edge and the sequencer in the east, so the offer crosses
+  // the die in a cycle of its own. The copy is cleared with the answer, because the packet
+  // reader withdraws the offer only on the cycle after it.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      offer_seen     <= 1'b0;
+      offer_seen_pos <= '0;
+      offer_seen_tag <= '0;
+    end else begin
+      offer_seen     <= offer_valid & ~eq_start & ~offer_drop;
+      offer_seen_pos <= offer_pos;
+      offer_seen_tag <= offer_tag;
+    end
+  end
+
   // Take a burst from the packet reader
   assign new_slot   = ~cur_slot;
-  assign offer_new  = offer_valid & ~pending & ~eq_start & ~offer_drop & ~fe_clear;
-  assign same_tag   = cur_valid & (offer_tag == tag[cur_slot]);
+  assign offer_new  = offer_seen & ~pending & ~eq_start & ~offer_drop & ~fe_clear;
+  assign same_tag   = cur_valid & (offer_seen_tag == tag[cur_slot]);
   assign other_busy = due[new_slot] | (att_active & (att_slot == new_slot));
   assign take_same  = offer_new & same_tag;
 
   // A new block waits for the equalizer and for its half to be released
   assign take_new = offer_new & ~same_tag & ~eq_busy & ~other_busy & ~att_end;
 
-  assign below_pos    = (4'd1 << offer_pos) - 4'd1;
+  assign below_pos    = (4'd1 << offer_seen_pos) - 4'd1;
   assign not_above    = |(taken[cur_slot] & ~below_pos);
   assign drop_same    = take_same & (closed[cur_slot] | not_above);
   assign drop_pending = pending & closed[cur_slot] & ~fe_clear;
@@ -186,9 +205,9 @@ module pchd_seq (
       if (take_new) begin
         cur_valid           <= 1'b1;
         cur_slot            <= new_slot;
-        tag[new_slot]       <= offer_tag;
+        tag[new_slot]       <= offer_seen_tag;
         early[new_slot]     <= cfg_early;
-        taken[new_slot]     <= 4'd1 << offer_pos;
+        taken[new_slot]     <= 4'd1 << offer_seen_pos;
         used[new_slot]      <= '0;
         last_mask[new_slot] <= '0;
         attempted[new_slot] <= 1'b0;
@@ -199,7 +218,7 @@ module pchd_seq (
         end
       end
       if (take_same && !drop_same) begin
-        taken[cur_slot][offer_pos] <= 1'b1;
+        taken[cur_slot][offer_seen_pos] <= 1'b1;
       end
       // Set the burst's use bit in the received mask
       if (eq_end) begin
@@ -249,7 +268,7 @@ module pchd_seq (
         pending <= 1'b0;
       end else if (take_new || (take_same && !drop_same)) begin
         pending     <= 1'b1;
-        pending_pos <= offer_pos;
+        pending_pos <= offer_seen_pos;
       end
       if (fe_clear || eq_end) begin
         eq_busy <= 1'b0;

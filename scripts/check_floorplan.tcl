@@ -229,13 +229,30 @@ foreach chain $chains {
   }
   set net [$input getNet]
 
-  # Step through the gate that holds the scan input still in operation
+  # Step through the gate that holds the scan input still in operation, past any port buffer
   set gate [$block findInst scan_in_gate_$chain]
+  for {set hop 0} {$hop < 4 && $gate ne "NULL" && [[$gate findITerm A] getNet] ne $net} {incr hop} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [set next [repeater_output [$iterm getInst]]] ne ""} {
+        set net $next
+        break
+      }
+    }
+  }
   if {$gate eq "NULL" || [[$gate findITerm A] getNet] ne $net} {
     fail "scan_in\[$chain\] does not enter its chain through scan_in_gate_$chain"
     continue
   }
-  if {[[[$gate findITerm B] getNet] getName] ne "scan_en"} {
+  set enable [[$gate findITerm B] getNet]
+  for {set hop 0} {$hop < 8 && [$enable getName] ne "scan_en"} {incr hop} {
+    set driver [$enable getFirstOutput]
+    if {$driver eq "NULL" || [set input [lindex [lmap iterm [[$driver getInst] getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]] eq ""} {
+      break
+    }
+    set enable [$input getNet]
+  }
+  if {[$enable getName] ne "scan_en"} {
     fail "scan_in_gate_$chain is not gated by scan_en"
   }
   set net [[$gate findITerm X] getNet]
