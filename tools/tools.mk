@@ -78,3 +78,19 @@ equiv:
 
 .PHONY: synth equiv FORCE
 FORCE:
+
+# Tool presence, for the integration checks
+tools-present:
+	@for tool in $(SYNTH_CMD) $(PNR_CMD) $(SIM_CMD) $(EQ_CMD); do \
+	  command -v $$tool > /dev/null 2>&1 || { echo "tools: $$tool is not installed"; exit 1; }; \
+	done
+
+# Unit benches, with the four-state simulator for their second runs
+SIM_FOUR_STATE ?= $(SIM_CMD) sim
+unit-eq:
+	SIM_FOUR_STATE='$(SIM_FOUR_STATE)' sh tests/unit/run_eq.sh
+
+unit-dec:
+	SIM_FOUR_STATE='$(SIM_FOUR_STATE)' sh tests/unit/run_dec.sh
+
+.PHONY: tools-present unit-eq unit-dec
