@@ -73,3 +73,9 @@ flow: check report
 
 clean:
 	rm -rf $(FLOW_DIR)
+
+# Integration checks, as continuous integration runs them
+ci:
+	sh scripts/ci.sh
+
+.PHONY: ci

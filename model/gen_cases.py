@@ -2,9 +2,12 @@
 # Test-case generator
 
 import argparse
+import filecmp
 import os
 import random
+import shutil
 import sys
+import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import pchd_model as model
@@ -471,8 +474,15 @@ def main():
     parser = argparse.ArgumentParser(description="Write the test cases into tests/cases.")
     parser.add_argument("--depth", type=int, default=model.SOVA_DEPTH,
                         help="soft-output window depth (default %(default)s)")
+    parser.add_argument("--check", action="store_true",
+                        help="write into a scratch folder and compare with tests/cases")
     parser.add_argument("names", nargs="*", help="cases to write (default all)")
     args = parser.parse_args()
+
+    global CASES_DIR
+    committed_dir = CASES_DIR
+    if args.check:
+        CASES_DIR = tempfile.mkdtemp(prefix="cases-")
 
     failing = model.check_training_sequences()
     print("training sequences: %s" % ("all ideal" if not failing else failing))
@@ -488,7 +498,25 @@ def main():
         if name == "full_scale":
             good = check_full_scale(chip) and good
     print("all cases as intended" if good else "some cases not as intended")
+    if args.check:
+        good = compare_cases(CASES_DIR, committed_dir) and good
+        shutil.rmtree(CASES_DIR)
     return 0 if good else 1
+
+
+def compare_cases(written_dir, committed_dir):
+    """Compare freshly written case files with the committed ones."""
+    differing = []
+    for name in sorted(os.listdir(written_dir)):
+        committed = os.path.join(committed_dir, name)
+        if not os.path.exists(committed) or not filecmp.cmp(os.path.join(written_dir, name), committed,
+                                                              shallow=False):
+            differing.append(name)
+    if differing:
+        print("cases differ from the committed files: %s" % " ".join(differing))
+    else:
+        print("committed cases equal the generator's output")
+    return not differing
 
 
 def check_full_scale(chip):
