@@ -8,3 +8,4 @@ place-01,uncommitted,place,0.530,0.000,-0.368,0.0953,,498388,31074,"SOVA_DEPTH 1
 sweep-d18,uncommitted,synthesis,-1.529,,,,,822198.8,32289,"SOVA_DEPTH 18, 31001 logic cells"
 sweep-d19,uncommitted,synthesis,-1.697,,,,,835866.7,33251,"SOVA_DEPTH 19, 31883 logic cells, nearest 32000; chosen"
 sweep-d20b,uncommitted,synthesis,-1.525,,,,,846393.3,33868,"SOVA_DEPTH 20, 32517 logic cells, RTL as placed in place-01"
+place-02,f7e6590,place,0.963,0.000,-0.241,,,613329,38159,"SOVA_DEPTH 19; offer registered in the sequencer, configuration beside the packet reader; ideal clocks, 5% OCV; first attempt before the fix -0.771"
