@@ -400,8 +400,12 @@ module pchd_chan_est (
       ref_i <= '0;
       ref_q <= '0;
     end else if (table_busy) begin
-      ref_i[11 * table_index +: 11] <= entry_i;
-      ref_q[11 * table_index +: 11] <= entry_q;
+      for (int e = 0; e < 16; e++) begin
+        if (table_index == 4'(e)) begin
+          ref_i[11 * e +: 11] <= entry_i;
+          ref_q[11 * e +: 11] <= entry_q;
+        end
+      end
     end
   end
 
