@@ -1,0 +1,154 @@
+Floorplan and clocking
+======================
+
+The block is laid out flat, with data flowing from the west edge to the east edge. The
+floorplan, the power grid and the unit regions are built by ``flow/floorplan.tcl`` and
+``flow/pdn.tcl`` from the synthesized netlist, so the sizes below follow the netlist
+when it changes. The figures are those of the placement recorded in
+``runs/place-02.rst``.
+
+Outline
+-------
+
+The core is sized for 46% starting utilization, counted as standard-cell plus macro
+area over core area, in a rectangle 1.5 times as wide as it is tall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard cells, synthesized at ``SOVA_DEPTH`` 19
+     - 505,920 um2
+   * - Macros (two 256x32 two-port, five 256x16 single-port)
+     - 333,169 um2
+   * - Core area, (505,920 + 333,169) / 0.46
+     - 1,824,106 um2
+   * - Core height, the square root of area / 1.5, in whole rows of 3.78 um
+     - 1,103.76 um
+   * - Core width, 1.5 times the height, in whole sites of 0.48 um
+     - 1,655.52 um
+   * - Die, with 10.08 um at the sides and 11.34 um at top and bottom
+     - 1,675.68 by 1,126.44 um
+
+Macros
+------
+
+All macros sit in rows along the north and south core edges with their pins facing the
+middle, so every read path runs straight into the central band. The north row holds
+``u_bbuf0``, ``u_sbank0``, ``u_sbank1`` and ``u_tbmem`` from west to east, and the
+south row holds ``u_bbuf1`` (mirrored), ``u_sbank2`` and ``u_sbank3``. Macros in a row
+stand 10 um apart, so the north row is 702.83 + 3 x 236.80 + 3 x 10 = 1,443.2 um long
+and fits the core's 1,655.5 um. ``u_tbmem`` therefore stays in the row beside the
+decoder. Each macro has a 30 um keep-out on its pin side for the hold buffers that its
+inputs need.
+
+The read data of every macro goes straight into a register inside its wrapper. These
+registers are placed before their macro's pins, outside the keep-out and at most four
+rows deep, and the farthest stands 42.3 um from its pin. The budget behind that rule is
+the read path of the burst buffers: 5.32 ns from the clock to data at the slow corner,
+or 5.59 ns with the 5% derate, leaves 7.299 - 0.219 - 5.59 = 1.49 ns for the wire, the
+register's setup and any clock skew between the macro and its register.
+
+Regions
+-------
+
+Between the capture strips lies the central band, 737 um tall. The units are kept in
+regions along it, sized from their synthesized areas so that no region is more than
+10 points denser than the average. The floorplan step stops when one is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Units
+     - Place
+   * - front end
+     - ``u_fe_if``, ``u_pkt_rd``, ``u_cfg``
+     - a 40 um strip at the west edge, beside the west pins and the burst buffers
+   * - equalizer
+     - ``u_chan_est``, ``u_bmu``, ``u_sova``
+     - the west and central band, past the soft banks, and round the deinterleaver
+   * - deinterleaver
+     - ``u_deint``
+     - a box in the middle third of the band at the east end of the soft banks
+   * - decoder
+     - ``u_vit``, ``u_tb_fire``, ``u_result``, ``u_seq``
+     - the east end of the band and the corner beside the south row
+
+The equalizer holds about four fifths of the cells and sets congestion, because the
+trellis shuffle and the register exchange form one dense bundle and the branch metrics
+fan out to every state. Keeping it in one region at 6 points over the average keeps
+those nets short without a hot spot.
+
+Pins
+----
+
+Pins are on Metal3. The west edge holds ``clk_fe``, ``fe_rst_n``, ``smp_data``,
+``smp_valid``, ``smp_ready``, ``scan_in[7]`` and ``scan_out[7]``. The east edge holds
+``clk_core``, ``core_rst_n``, ``blk_data``, ``blk_valid``, ``blk_ready``, ``rf_ctrl``,
+``scan_en``, ``test_mode``, ``scan_in[6:0]`` and ``scan_out[6:0]``.
+
+Power grid
+----------
+
+Metal1 and Metal5 both run horizontally in this kit, so Metal5 straps would meet few
+rails. The standard-cell rails on Metal1 instead join TopMetal1 vertical straps, 3.6 um
+wide at a 50.4 um pitch, by via stacks at every crossing. The block's supply pins are
+these TopMetal1 straps. Over the macro rows, Metal5 horizontal straps, 4.0 um wide at a
+24 um pitch, cross the macros' Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``)
+and join the TopMetal1 straps where they meet. TopMetal2 is left to the chip. Signals
+use Metal1 to Metal5.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Sinks
+   * - clk_core
+     - 7.299 ns (137 MHz), 50 ns in scan shift
+     - every register but the front end's, and the read ports of the burst buffers
+       and the clocks of the five single-port macros
+   * - clk_fe
+     - 38.461 ns (26 MHz), asynchronous, 50 ns in scan shift
+     - the front end and the write ports of the burst buffers
+
+Every unit has one clock gate, and synthesis adds gates for register groups that share
+an enable, except in the configuration registers. With no bursts only the tree up to
+the unit gates, the synchronizers and the front-end input register toggle. The tree of
+clk_core is held to 2.7 ns of insertion delay and 0.6 ns of skew at the slow corner
+over every sink, macro clock pins included, so that it balances with the DSP domain.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the registers, so the insertion delay
+of the tree is not spent out of them, and only a port register's distance from that
+mean is. The sign-off command holds the registers on port paths within 3% of the
+period (or 500 ps, with macros in the design) of the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Outside delay
+     - Left inside, of 7.299 ns less 0.219 ns of uncertainty
+   * - ``blk_data``, ``blk_valid``
+     - 2.9 ns
+     - 4.18 ns for clock-to-output, the output buffer and the wire into 10 fF
+   * - ``rf_ctrl``
+     - 3.6 ns
+     - 3.48 ns, into 20 fF
+   * - ``blk_ready``
+     - 2.9 ns
+     - 4.18 ns for the wire and the record's load logic
+   * - ``smp_*``
+     - 17 ns of 38.461 ns
+     - 20.3 ns, after 1.154 ns of uncertainty
+
+The east port registers are placed with the decoder units at the east edge, and the
+west ones with the front end at the west edge.
