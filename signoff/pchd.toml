@@ -7,8 +7,8 @@ variant = "base"
 
 [files]
 synth = "build/synth/pchd.v"
-def = "build/flow/pchd/final.def"
-gds = "build/flow/pchd/final.gds"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

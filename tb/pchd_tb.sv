@@ -19,6 +19,8 @@ module pchd_tb;
   localparam int READY_LIMIT = 12;
   localparam int EQUALIZE_LIMIT = 250;
   localparam int ATTEMPT_LIMIT = 800;
+  localparam int TRELLIS_STEPS = 152;
+  localparam int DECODER_STEPS = 228;
   localparam int LATENCY_LIMIT = 1200;
   localparam int STOP_WINDOW = 3;
   localparam int STOP_RELEASE_LIMIT = 2000;
@@ -26,6 +28,10 @@ module pchd_tb;
   localparam int STALL_LIMIT = 100000;
   localparam int ERROR_LIMIT = 20;
   localparam int CUT_WORD = 4;
+  localparam int CLOSE_RELEASE_WORD = 100;
+  localparam int CLOSE_SWEEP_FIRST = 56;
+  localparam int CLOSE_SWEEP_LAST = 82;
+  localparam logic [7:0] CLOSE_TAG_BASE = 8'h80;
 
   // Ports of the design
   logic        clk_core = 1'b0;
@@ -79,6 +85,13 @@ module pchd_tb;
   bit replay_run;
   bit workload_run;
   bit idle_run;
+  bit hold_run;
+
+  // Receiver held back outside the back-pressure run
+  bit   ready_hold = 1'b0;
+  bit   ready_held = 1'b0;
+  int   release_delay = 0;
+  event release_request;
 
   // Packet framing as the front end sees it
   typedef struct packed {
@@ -386,11 +399,15 @@ module pchd_tb;
     int decode;
     equalize = int'(status[17:10]);
     decode = int'(status[9:0]);
-    if (equalize == 0 || equalize >= EQUALIZE_LIMIT) begin
-      report_error($sformatf("record %0d equalization count %0d outside 1 to %0d", index, equalize, EQUALIZE_LIMIT - 1));
+
+    // Bound the counts below by one trellis step a cycle
+    if (equalize < TRELLIS_STEPS || equalize >= EQUALIZE_LIMIT) begin
+      report_error($sformatf("record %0d equalization count %0d outside %0d to %0d", index, equalize, TRELLIS_STEPS,
+                             EQUALIZE_LIMIT - 1));
     end
-    if (decode == 0 || decode >= ATTEMPT_LIMIT) begin
-      report_error($sformatf("record %0d attempt count %0d outside 1 to %0d", index, decode, ATTEMPT_LIMIT - 1));
+    if (decode < 2 * DECODER_STEPS || decode >= ATTEMPT_LIMIT) begin
+      report_error($sformatf("record %0d attempt count %0d outside %0d to %0d", index, decode, 2 * DECODER_STEPS,
+                             ATTEMPT_LIMIT - 1));
     end
     if (equalize > max_equalize) max_equalize = equalize;
     if (decode > max_decode) max_decode = decode;
@@ -488,7 +505,8 @@ module pchd_tb;
     abort_records++;
     $display("pchd_tb: block %02h with the aborted burst sent status %08h", abort_tag, record_buffer[0]);
     if (abort_records > 1) report_error($sformatf("block %02h sent a second record", abort_tag));
-    if (record_buffer[0][23:10] !== 14'd0 || record_buffer[0][9:0] == 10'd0 || record_buffer[0][9:0] >= 10'(ATTEMPT_LIMIT)) begin
+    if (record_buffer[0][23:10] !== 14'd0 || record_buffer[0][9:0] < 10'(2 * DECODER_STEPS) ||
+        record_buffer[0][9:0] >= 10'(ATTEMPT_LIMIT)) begin
       report_error($sformatf("record of block %02h has status %08h, expected no bursts, a failed check and an attempt count",
                              abort_tag, record_buffer[0]));
     end
@@ -597,7 +615,7 @@ module pchd_tb;
     end
 
     // Latency to the edge that launched the pulse, one before the edge that samples it
-    if (!stall_run && index >= 0 && position >= 2'd1) begin
+    if (!stall_run && !ready_held && index >= 0 && position >= 2'd1) begin
       tag = expected_attempt[index][15:8];
       if (port_block_valid && tag == port_block_tag && port_burst_valid[position]) begin
         latency = core_cycle - 1 - port_burst_cycle[position];
@@ -651,6 +669,17 @@ module pchd_tb;
     stop_prev = stop;
   endfunction
 
+  // Receiver held back by the bench outside the back-pressure run
+  always @(release_request) begin
+    int taken;
+    taken = records_seen;
+    repeat (release_delay) @(posedge clk_core);
+    ready_hold = 1'b0;
+    wait (records_seen > taken || !core_rst_n);
+    @(posedge clk_core);
+    ready_hold = 1'b1;
+  end
+
   // Receiver ready pattern of the back-pressure run
   int stall_low [8] = '{4200, 16000, 3, 600, 2, 9000, 1, 2500};
   int stall_high [8] = '{2, 40, 1, 700, 9, 1, 150, 4};
@@ -693,7 +722,7 @@ module pchd_tb;
         stall_step++;
       end
     end else begin
-      ready_next = 1'b1;
+      ready_next = !ready_hold;
     end
 
     if (monitor_started && core_cycle - progress_cycle > STALL_LIMIT) begin
@@ -917,6 +946,57 @@ module pchd_tb;
     wait_for_results();
   endtask
 
+  // Let a passing attempt end as the next burst of its block is taken
+  // The attempt after position 1 waits before its traceback while the record before it is held, so the
+  // release of blk_ready sets when it passes. Sweeping that release across the arrival of the burst at
+  // position 2 makes the pass meet the burst while it waits for the equalizer, in both bank halves.
+  task automatic close_on_taken_burst();
+    logic [47:0] entry;
+    logic [7:0]  tag;
+    int          second;
+    int          trial_total;
+    if (!find_last_block()) return;
+    second = source_first_end + 1;
+    if (source_last_word - source_first_word + 1 < 2 * BURST_WORDS || stimulus[second][25:24] != 2'd1 ||
+        expected_attempt[attempt_file_total - 1][3:0] != 4'b0111) begin
+      report_error($sformatf("the last block of the case (tag %02h) does not pass after position 1", source_tag));
+      return;
+    end
+    trial_total = 2 * (CLOSE_SWEEP_LAST - CLOSE_SWEEP_FIRST + 1) + 1;
+    $display("pchd_tb: block %02h sent %0d times with blk_ready released around its burst at position 2", source_tag, trial_total);
+    ready_held = 1'b1;
+    ready_hold = 1'b1;
+    for (int trial = 0; trial < trial_total; trial++) begin
+      tag = CLOSE_TAG_BASE + 8'(trial);
+      expect_block(tag);
+
+      // Send positions 0 and 1, whose attempt then waits for the held record
+      for (int i = source_first_word; i < second + BURST_WORDS; i++) begin
+        entry = stimulus[i];
+        if (entry[33]) entry[23:16] = tag;
+        offer(entry);
+      end
+
+      // Send position 1 again as position 2 and release blk_ready on the way
+      for (int i = second; i < second + BURST_WORDS; i++) begin
+        entry = stimulus[i];
+        if (entry[33]) begin
+          entry[23:16] = tag;
+          entry[25:24] = 2'd2;
+        end
+        offer(entry);
+        if (i - second == CLOSE_RELEASE_WORD && trial > 0) begin
+          release_delay = CLOSE_SWEEP_FIRST + (trial - 1) / 2;
+          -> release_request;
+        end
+      end
+      wait (attempts_seen >= attempt_expected_total || trial == 0);
+    end
+    ready_hold = 1'b0;
+    wait_for_results();
+    ready_held = 1'b0;
+  endtask
+
   // Case and run
   initial begin
     string base;
@@ -956,6 +1036,7 @@ module pchd_tb;
     attempt_expected_total = attempt_file_total;
     stall_run = test_name == "backpressure";
     cut_run = test_name == "core_reset";
+    hold_run = test_name == "early_pass";
     replay_run = test_name == "fe_reset";
     workload_run = test_name == "workload";
     idle_run = record_file_total == 0 && attempt_file_total == 0;
@@ -993,6 +1074,7 @@ module pchd_tb;
     wait_for_results();
     if (replay_run) abort_then_replay();
     if (cut_run) cut_then_replay();
+    if (hold_run) close_on_taken_burst();
 
     // Final counts
     if (records_seen != record_expected_total) report_error($sformatf("%0d records seen, %0d expected", records_seen, record_expected_total));
