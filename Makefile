@@ -5,6 +5,7 @@ include $(TOOLS_MK)
 
 NETLIST ?= build/synth/pchd.v
 SDC ?= constraints/pchd_func.sdc
+SHIFT_SDC = $(dir $(SDC))pchd_shift.sdc
 FLOW_DIR ?= build/flow
 THREADS := 4
 PICTURE_CMD ?= openroad
@@ -37,7 +38,7 @@ endef
 
 LAYOUT = $(PNR_CMD) -threads $(THREADS) -exit
 
-.PHONY: floorplan scan pdn place report pictures flow check clean
+.PHONY: floorplan scan pdn place report pictures flow check clean cts route gds layout clock_tree layout_picture
 
 floorplan: $(NETLIST)
 	$(call stage,floorplan,$(NETLIST) $(RTL_FILES) flow/floorplan.tcl $(FLOW_SHARED),$(LAYOUT) flow/floorplan.tcl)
@@ -57,6 +58,38 @@ report: place
 
 pictures: place
 	$(call stage,pictures,$(FLOW_DIR)/place.def flow/pictures.tcl $(FLOW_SHARED),$(PICTURE_CMD) -threads $(THREADS) -exit flow/pictures.tcl)
+
+cts: place
+	$(call stage,cts,$(FLOW_DIR)/place.odb $(SDC) $(SHIFT_SDC) flow/cts.tcl $(FLOW_SHARED),$(LAYOUT) flow/cts.tcl)
+	@grep -E "^(Scene|Leaves split|Macro clock)" $(FLOW_DIR)/cts.log
+
+route: cts
+	$(call stage,route,$(FLOW_DIR)/cts.odb $(SDC) $(SHIFT_SDC) flow/route.tcl $(FLOW_SHARED),$(LAYOUT) flow/route.tcl)
+	@grep -E "^(Global route|Repaired global route|Antenna faults|Router violations|Extracted|FAIL)" $(FLOW_DIR)/route.log
+
+GDS_CMD ?= $(or $(PYTHON_EXE),python3)
+
+gds: route
+	$(call stage,gds,$(FLOW_DIR)/final.def flow/gds.py,$(GDS_CMD) flow/gds.py)
+
+layout_picture: route
+	$(call stage,layout_picture,$(FLOW_DIR)/final.def flow/layout_picture.tcl $(FLOW_SHARED),$(PICTURE_CMD) -threads $(THREADS) -exit flow/layout_picture.tcl)
+
+layout: gds clock_tree layout_picture
+
+# Measure the clock tree, and check that the hand-made bad tree still fails
+BAD_TREE = tests/cases/bad_clock_tree.def
+BAD_TREE_SDC = tests/cases/bad_clock_tree.sdc
+
+clock_tree: route
+	$(PNR_CMD) -threads $(THREADS) -exit scripts/clock_tree.tcl > $(FLOW_DIR)/clock_tree.log 2>&1 \
+	  || { grep -E "^(FAIL|Clock tree)" $(FLOW_DIR)/clock_tree.log; exit 1; }
+	@grep -vE "^(read|wrote|generated-by|\[)" $(FLOW_DIR)/clock_tree.log
+	@echo "clock_tree: $(BAD_TREE) must fail"
+	@CLOCK_LAYOUT=$(BAD_TREE) CLOCK_SDC=$(BAD_TREE_SDC) CLOCK_REPORT=$(FLOW_DIR)/reports/clock_tree_bad.txt \
+	  $(PNR_CMD) -exit scripts/clock_tree.tcl > $(FLOW_DIR)/clock_tree_bad.log 2>&1 \
+	  && { echo "clock_tree: $(BAD_TREE) passed the check"; exit 1; }; \
+	grep -E "^(FAIL|Clock tree check failed)" $(FLOW_DIR)/clock_tree_bad.log || { tail -5 $(FLOW_DIR)/clock_tree_bad.log; exit 1; }
 
 # Check the floorplan and placement, and that the hand-made bad floorplan still fails
 BAD_LAYOUT = tests/cases/bad_floorplan.def
@@ -79,3 +112,34 @@ ci:
 	sh scripts/ci.sh
 
 .PHONY: ci
+
+# Verification scripts on a netlist of the flow
+CHECK_NETLIST ?= build/flow/place.v
+CHECK_CASES = build/cases
+
+scan-shift:
+	python3 scripts/scan_shift.py $(CHECK_NETLIST)
+
+xprop:
+	sh scripts/xprop.sh $(CHECK_NETLIST)
+
+idle-power:
+	sh scripts/idle_power.sh $(CHECK_NETLIST)
+
+utilization:
+	CHECK_STAGE=floorplan $(PNR_CMD) -exit scripts/check_utilization.tcl
+	CHECK_STAGE=place $(PNR_CMD) -exit scripts/check_utilization.tcl
+
+checks: scan-shift xprop idle-power utilization
+
+# Show that each script fails on a broken input
+checks-bad:
+	sh scripts/bad_inputs.sh $(CHECK_NETLIST) $(CHECK_CASES)
+	! python3 scripts/scan_shift.py $(CHECK_CASES)/scan_scd_tied.v --figures $(CHECK_CASES)/scan_scd_tied.txt
+	! python3 scripts/scan_shift.py $(CHECK_CASES)/scan_sce_tied.v --figures $(CHECK_CASES)/scan_sce_tied.txt
+	! XPROP_FIGURES=$(CHECK_CASES)/xprop.txt sh scripts/xprop.sh $(CHECK_CASES)/rf_ctrl_no_reset.v
+	! POWER_FIGURES=$(CHECK_CASES)/idle_power.txt sh scripts/idle_power.sh $(CHECK_CASES)/unit_gates_open.v
+	! CHECK_STAGE=floorplan CHECK_LAYOUT=tests/cases/macros_only_floorplan.def \
+	  CHECK_FIGURES=$(CHECK_CASES)/utilization.txt $(PNR_CMD) -exit scripts/check_utilization.tcl
+
+.PHONY: scan-shift xprop idle-power utilization checks checks-bad

@@ -8,6 +8,117 @@ proc read_libraries {} {
   }
 }
 
+# Read the slow and fast corners' timing views
+proc read_corner_libraries {} {
+  global slow_libs fast_libs
+  define_corners slow fast
+  foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+  }
+}
+
+# Time both modes at both corners
+# Shift mode drives the reset ports and scan enable straight to the registers, so its paths
+# need repairs that functional timing alone never asks for.
+proc read_modes {} {
+  global sdc_file shift_sdc_file slow_libs fast_libs
+  read_sdc -mode func $sdc_file
+  read_sdc -mode shift $shift_sdc_file
+  foreach mode {func shift} {
+    define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+    define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+  }
+}
+
+# Find the worst setup or hold slack of one scene
+proc scene_slack {scene delay} {
+  set ends [find_timing_paths -path_delay $delay -corner $scene -group_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    return none
+  }
+  return [format %.3f [get_property [lindex $ends 0] slack]]
+}
+
+# Tell buffers and inverters from other cells
+proc is_repeater {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential]} {
+    return 0
+  }
+  set inputs 0
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    } elseif {[$iterm isOutputSignal]} {
+      incr outputs
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+# List the leaves of a clock gate's tree with their sink loads
+# A leaf is a net of the gate's own tree, reached through buffers and inverters, that drives
+# sinks. Gates nested below end the walk, since their leaves open on another enable.
+proc gate_leaves {gate} {
+  set leaves {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set loads 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      if {[is_repeater $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] > 0} {
+      lappend leaves [list $net $loads $sinks]
+    }
+  }
+  return $leaves
+}
+
+# Find the clock gate of a unit
+proc unit_gate {unit} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^${unit}\[./\]u_icg\[./\]" [$inst getName]] && [$inst findITerm GCLK] ne "NULL"} {
+      return $inst
+    }
+  }
+  return ""
+}
+
+# Add up the free sink slots of the leaves under some unit gates
+proc free_slots {units limit} {
+  set free 0
+  foreach unit $units {
+    set gate [unit_gate $unit]
+    if {$gate eq ""} {
+      continue
+    }
+    foreach leaf [gate_leaves $gate] {
+      incr free [expr {max(0, $limit - [lindex $leaf 1])}]
+    }
+  }
+  return $free
+}
+
 # Expand port patterns to names
 proc port_names {patterns} {
   set names {}

@@ -5,6 +5,7 @@ set design pchd
 set thread_count 4
 set netlist $::env(FLOW_NETLIST)
 set sdc_file $::env(FLOW_SDC)
+set shift_sdc_file [file join [file dirname $sdc_file] pchd_shift.sdc]
 set flow_dir $::env(FLOW_DIR)
 
 # Kit views
@@ -20,7 +21,12 @@ set slow_libs [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.l
 foreach master $macro_masters {
   lappend slow_libs $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
 }
-set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set fast_libs [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $macro_masters {
+  lappend fast_libs $kit_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+set rc_file $platform_dir/setRC.tcl
+set extraction_rules $platform_dir/rcx_patterns.rules
 set site CoreSite
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 set tie_low {sg13g2_tielo L_LO}
@@ -71,6 +77,7 @@ set scan_swap {
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
 set scan_enable_port scan_en
+set mode_ports {scan_en test_mode}
 set core_chains {0 1 2 3 4 5 6}
 set fe_chain 7
 set core_clock_port clk_core
@@ -92,6 +99,30 @@ set ocv_derate 0.05
 set setup_margin 0.0
 set repair_max_fanout 24
 set repair_max_slew 0.6
+
+# Clock tree
+# The cluster size keeps every leaf within Liberty's fan-out limit of 8. The tree is built from
+# buffers of size 4 and up with no set buffer distance: a distance of 200 um, or the weaker
+# buffers, stretched the insertion delay past 2.7 ns.
+set clock_cluster_size 8
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_max_skew 0.3
+set clock_ndr none
+set hold_margin 0.1
+set max_insertion_delay 2.7
+set max_clock_skew 0.6
+set eco_clock_units {u_cfg u_seq}
+set eco_free_slots 25
+set design_max_fanout 8
+set design_max_wire_length 500
+
+# Routing
+# Detailed routing starts only with setup within the limit at global route.
+set route_setup_limit -0.05
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Reports
 set worst_path_count 10
