@@ -15,7 +15,7 @@ export FLOW_SDC = $(SDC)
 export FLOW_DIR
 export QT_QPA_PLATFORM = offscreen
 
-FLOW_SHARED = flow/settings.tcl flow/common.tcl $(TOOLS_MK) Makefile
+FLOW_SHARED = flow/settings.tcl flow/common.tcl $(TOOLS_MK)
 RTL_FILES = $(sort $(wildcard rtl/*.sv))
 
 # Run a layout stage unless the hash of its inputs is unchanged
@@ -76,6 +76,19 @@ layout_picture: route
 	$(call stage,layout_picture,$(FLOW_DIR)/final.def flow/layout_picture.tcl $(FLOW_SHARED),$(PICTURE_CMD) -threads $(THREADS) -exit flow/layout_picture.tcl)
 
 layout: gds clock_tree layout_picture
+
+# Write the hand-off views, one timing corner a session
+VIEWS = $(FLOW_DIR)/views
+
+views: gds
+	$(call stage,views_slow,$(FLOW_DIR)/final.odb $(SDC) flow/views.tcl $(FLOW_SHARED),VIEW_CORNER=slow $(LAYOUT) flow/views.tcl)
+	$(call stage,views_typ,$(VIEWS)/pchd.spef $(SDC) flow/views.tcl $(FLOW_SHARED),VIEW_CORNER=typ $(LAYOUT) flow/views.tcl)
+	$(call stage,views_fast,$(VIEWS)/pchd.spef $(SDC) flow/views.tcl $(FLOW_SHARED),VIEW_CORNER=fast $(LAYOUT) flow/views.tcl)
+	cp $(FLOW_DIR)/final.gds $(VIEWS)/pchd.gds
+	cp $(SDC) $(SHIFT_SDC) $(VIEWS)/
+	@ls $(VIEWS)
+
+.PHONY: views
 
 # Measure the clock tree, and check that the hand-made bad tree still fails
 BAD_TREE = tests/cases/bad_clock_tree.def

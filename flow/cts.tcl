@@ -74,7 +74,7 @@ proc split_leaf {leaf name} {
   lassign [$driver getLocation] x y
   $copy setLocation $x $y
   $copy setPlacementStatus PLACED
-  set split_net [odb::dbNet_create $block $name]
+  set split_net [odb::dbNet_create $block ${name}_net]
   $split_net setSigType CLOCK
   foreach iterm [$driver getITerms] {
     if {[$iterm isInputSignal]} {
