@@ -33,8 +33,8 @@ reason = "the scan chains are stitched by location after global placement, and t
 [[crossing]]
 scheme = "other"
 modes = ["shift"]
-from = ["core_rst_n", "fe_rst_n", "smp_data", "smp_valid", "blk_ready", "u_fe_if.buf_full", "u_pkt_rd.buf_free", "u_pkt_rd.queue_ready"]
-reason = "in scan shift the reset ports bypass their synchronizers and drive the clears directly, the tester holds the functional inputs still, and the toggles carry only shifted data between chains that never mix clocks"
+from = ["core_rst_n", "fe_rst_n"]
+reason = "in scan shift the reset ports bypass their synchronizers and drive the clears directly, while the tester holds them still"
 
 [[crossing]]
 scheme = "reset"
