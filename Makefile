@@ -156,3 +156,13 @@ checks-bad:
 	  CHECK_FIGURES=$(CHECK_CASES)/utilization.txt $(PNR_CMD) -exit scripts/check_utilization.tcl
 
 .PHONY: scan-shift xprop idle-power utilization checks checks-bad
+
+# Sign-off from the RTL: layout to GDS, hand-off views, the project's own checks and the sign-off command
+SIGNOFF_ARGS ?=
+
+signoff: flow layout views
+	$(MAKE) checks CHECK_NETLIST=$(FLOW_DIR)/final.v
+	$(MAKE) checks-bad CHECK_NETLIST=$(FLOW_DIR)/final.v
+	signoff run signoff/pchd.toml -j 8 $(SIGNOFF_ARGS)
+
+.PHONY: signoff
