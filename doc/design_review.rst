@@ -71,8 +71,12 @@ shows the fix. Severity is that of the fault in the plan as reviewed.
      - With a gate per configuration register, a new threshold register would have no
        gated leaf that opens on its write.
      - The configuration registers share one unit gate that opens on any write, with
-       an enable multiplexer per register and no inferred gates.
-     - clock-tree leaf report after the first clock tree
+       an enable multiplexer per register and no inferred gates. Both ECOs add their
+       threshold registers (16 and 8 flops) to that gate, so its own leaves keep 24
+       free sink slots, split by copies of the gate, and with the sequencer's leaves
+       at least 25.
+     - ``make clock_tree`` (28 free slots under the configuration gate, 52 with the
+       sequencer's)
    * - 8
      - medium
      - The equalizer units filled the west half at 52 to 60% while the east sat at

@@ -96,24 +96,28 @@ proc gate_leaves {gate} {
 
 # Find the clock gate of a unit
 proc unit_gate {unit} {
+  return [lindex [unit_gates $unit] 0]
+}
+
+# Find the clock gate of a unit and the copies that split its leaves
+proc unit_gates {unit} {
+  set gates {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp "^${unit}\[./\]u_icg\[./\]" [$inst getName]] && [$inst findITerm GCLK] ne "NULL"} {
-      return $inst
+      lappend gates $inst
     }
   }
-  return ""
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
 }
 
 # Add up the free sink slots of the leaves under some unit gates
 proc free_slots {units limit} {
   set free 0
   foreach unit $units {
-    set gate [unit_gate $unit]
-    if {$gate eq ""} {
-      continue
-    }
-    foreach leaf [gate_leaves $gate] {
-      incr free [expr {max(0, $limit - [lindex $leaf 1])}]
+    foreach gate [unit_gates $unit] {
+      foreach leaf [gate_leaves $gate] {
+        incr free [expr {max(0, $limit - [lindex $leaf 1])}]
+      }
     }
   }
   return $free

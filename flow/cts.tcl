@@ -91,29 +91,54 @@ proc split_leaf {leaf name} {
     $iterm connect $split_net
   }
 }
-set splits 0
-while {[free_slots $eco_clock_units $design_max_fanout] < $eco_free_slots} {
+# Pick the fullest leaf under some units that a copy of its driver can split
+# A leaf driven by a unit's gate itself is split by a copy of that gate, which opens on the
+# same enable.
+proc fullest_leaf {units} {
   set fullest ""
-  foreach unit $eco_clock_units {
-    set gate [unit_gate $unit]
-    if {$gate eq ""} {
-      error "no clock gate found under $unit"
-    }
-    foreach leaf [gate_leaves $gate] {
-      set driver [leaf_driver [lindex $leaf 0]]
-      if {$driver eq "" || ![is_repeater $driver] || [llength [lindex $leaf 2]] < 2} {
-        continue
-      }
-      if {$fullest eq "" || [lindex $leaf 1] > [lindex $fullest 1]} {
-        set fullest $leaf
+  foreach unit $units {
+    set gates [unit_gates $unit]
+    foreach gate $gates {
+      foreach leaf [gate_leaves $gate] {
+        set driver [leaf_driver [lindex $leaf 0]]
+        if {$driver eq "" || [llength [lindex $leaf 2]] < 2} {
+          continue
+        }
+        if {![is_repeater $driver] && [lsearch -exact $gates $driver] < 0} {
+          continue
+        }
+        if {$fullest eq "" || [lindex $leaf 1] > [lindex $fullest 1]} {
+          set fullest $leaf
+        }
       }
     }
   }
   if {$fullest eq ""} {
-    error "no leaf under $eco_clock_units is left to split"
+    error "no leaf under $units is left to split"
   }
+  return $fullest
+}
+proc split_name {leaf index} {
+  set driver [leaf_driver [lindex $leaf 0]]
+  if {[is_repeater $driver]} {
+    return clock_leaf_split_$index
+  }
+  return [$driver getName]_copy$index
+}
+
+# Give the configuration gate its own slots first, then both units theirs together
+set splits 0
+foreach {unit slots} $eco_unit_slots {
+  while {[free_slots [list $unit] $design_max_fanout] < $slots} {
+    incr splits
+    set leaf [fullest_leaf [list $unit]]
+    split_leaf $leaf [split_name $leaf $splits]
+  }
+}
+while {[free_slots $eco_clock_units $design_max_fanout] < $eco_free_slots} {
   incr splits
-  split_leaf $fullest clock_leaf_split_$splits
+  set leaf [fullest_leaf $eco_clock_units]
+  split_leaf $leaf [split_name $leaf $splits]
 }
 global_connect
 puts "Leaves split under $eco_clock_units: $splits, free sink slots [free_slots $eco_clock_units $design_max_fanout]"

@@ -113,6 +113,9 @@ set max_insertion_delay 2.7
 set max_clock_skew 0.6
 set eco_clock_units {u_cfg u_seq}
 set eco_free_slots 25
+# The threshold registers of both ECOs (16 and 8 flops) load on configuration writes, so
+# they must join the configuration gate's own leaves.
+set eco_unit_slots {u_cfg 24}
 set design_max_fanout 8
 set design_max_wire_length 500
 

@@ -153,7 +153,10 @@ foreach unit $eco_clock_units {
     fail "no clock gate found under $unit"
     continue
   }
-  set leaves [gate_leaves $gate]
+  set leaves {}
+  foreach unit_gate [unit_gates $unit] {
+    set leaves [concat $leaves [gate_leaves $unit_gate]]
+  }
   set free [free_slots [list $unit] $design_max_fanout]
   figure ${unit}_leaves [llength $leaves]
   figure ${unit}_free_slots $free
@@ -162,6 +165,12 @@ foreach unit $eco_clock_units {
 figure free_slots $total_free
 if {$total_free < $eco_free_slots} {
   fail "the leaves under [join $eco_clock_units { and }] keep $total_free free sink slots, fewer than $eco_free_slots"
+}
+foreach {unit slots} $eco_unit_slots {
+  set free [free_slots [list $unit] $design_max_fanout]
+  if {$free < $slots} {
+    fail "the leaves under $unit keep $free free sink slots, fewer than $slots"
+  }
 }
 
 # Write the figures and give the verdict
