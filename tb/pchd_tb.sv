@@ -1000,8 +1000,10 @@ module pchd_tb;
   // Case and run
   initial begin
     string base;
+    string case_dir;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    base = {"tests/cases/", test_name};
+    if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";
+    base = {case_dir, "/", test_name};
     case_count[0] = '1;
     $readmemh({base, ".count.hex"}, case_count);
     word_total = int'(case_count[0]);
