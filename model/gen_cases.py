@@ -27,6 +27,10 @@ NOISY_PASS_2 = 22.0
 NOISY_PASS_3 = 30.0
 NOISY_FAIL = 60.0
 
+# Noise on channel "b" at which the survivor paths of neighboring states often stay apart for
+# half the soft-output window. Entries deep in the exchange then reach the final metric.
+NOISY_UNMERGED = 70.0
+
 HEADER_GAP = 100
 RESET_GAP = 400
 
@@ -195,10 +199,16 @@ def case_final_fail(depth):
     stimulus.block(0x31, Block(2200, channel="b", sigma=QUIET, wrong_parity=True), (0, 1, 2))
     stimulus.config([(0x00, 1)])
     stimulus.block(0x32, Block(2300, sigma=QUIET))
+
+    # Failing blocks under heavy noise
+    stimulus.block(0x33, Block(2631, channel="b", sigma=NOISY_UNMERGED))
+    stimulus.block(0x34, Block(2649, channel="b", sigma=NOISY_UNMERGED))
     expected = [(0x30, 0x3, 0), (0x30, 0x7, 0), (0x30, 0xF, 0),
                 (0x31, 0x7, 0),
-                (0x32, 0x3, 1)]
-    return stimulus, expected, [0x30, 0x31, 0x32]
+                (0x32, 0x3, 1),
+                (0x33, 0x3, 0), (0x33, 0x7, 0), (0x33, 0xF, 0),
+                (0x34, 0x3, 0), (0x34, 0x7, 0), (0x34, 0xF, 0)]
+    return stimulus, expected, [0x30, 0x31, 0x32, 0x33, 0x34]
 
 
 def case_missing(depth):

@@ -14,7 +14,7 @@ sed 's/\.SCD(scan_in_gated_3)/.SCD(1'"'"'b0)/' "$netlist" > "$out/scan_scd_tied.
 perl -0777 -pe '$n = 0; s/(sg13g2_sdfrbpq_1 [^;]*?\.SCE\()[^)]*\)/++$n == 1000 ? "${1}1\x27b0)" : $&/ge' "$netlist" > "$out/scan_sce_tied.v"
 
 # Take the reset off the rf_ctrl[2] register
-perl -0777 -pe 's/(\.Q\(rf_ctrl\[2\]\)[^;]*?\.RESET_B\()[^)]*\)/${1}1\x27b1)/' "$netlist" > "$out/rf_ctrl_no_reset.v"
+perl -0777 -pe 's/(\\u_result\.rf_ctrl\[2\]\S* +\([^;]*?\.RESET_B\()[^)]*\)/${1}1\x27b1)/' "$netlist" > "$out/rf_ctrl_no_reset.v"
 
 # Hold every unit's clock gate open
 perl -0777 -pe 's/(sg13g2_slgcp_1 \\u_\w+\.u_icg\.u_cell [^;]*?\.GATE\()[^)]*\)/${1}1\x27b1)/g' "$netlist" > "$out/unit_gates_open.v"

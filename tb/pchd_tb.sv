@@ -170,6 +170,7 @@ module pchd_tb;
 
   bit       cut_armed = 1'b0;
   logic [7:0] cut_tag = '0;
+  logic [7:0] stream_tag = '0;
   bit       cut_pending = 1'b0;
   int       cut_done = 0;
   event     cut_request;
@@ -941,6 +942,21 @@ module pchd_tb;
     for (int k = 0; k < 6; k++) begin
       send_block(replay_tag, source_first_word, source_first_word + 8, 2'd1, 1'b0);
     end
+
+    // Reset the core while the equalizer streams a burst; the block must leave no record
+    // The burst's last word is taken about 15 cycles before its equalization starts, and the
+    // trellis streams from about 45 cycles into it, so 150 cycles later it is mid-stream.
+    stream_tag = source_tag ^ 8'h66;
+    $display("pchd_tb: burst of block %02h sent as %02h, and the core reset while it is equalized", source_tag, stream_tag);
+    send_block(stream_tag, source_first_word, source_first_end, 2'd0, 1'b0);
+    repeat (150) @(posedge clk_core);
+    #(1.3);
+    core_rst_n = 1'b0;
+    $display("pchd_tb: core reset %0d during an equalization", core_reset_count);
+    core_reset_count++;
+    #(core_period_ns);
+    core_rst_n = 1'b1;
+    resets_released();
     expect_block(replay_tag);
     send_block(replay_tag, source_first_word, source_last_word, 2'd1, 1'b0);
     wait_for_results();
