@@ -1,0 +1,259 @@
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -195,9 +195,10 @@
+      - when a burst's equalization starts
+    * - 0x02
+      - ``PAGE_THR``
+-     - 15:0 false-page threshold
++     - 15:0 false-page threshold: an early attempt passes only with its
++       terminated-path metric below it
+      - 0xFFFF
+-     - never; reserved
++     - when an attempt ends
+    * - 0x03
+      - ``ERASE_THR``
+      - 7:0 erasure threshold
+@@ -231,7 +232,7 @@
+      - bursts used, bit ``P`` for position ``P``
+    * - 0
+      - 19
+-     - 1 when the Fire check passed
++     - 1 when the attempt passed
+    * - 0
+      - 18
+      - 0
+@@ -255,6 +256,13 @@
+ 
+ The data bits are those of the attempt, whether it passed or not.
+ 
++An attempt passes when the Fire check passes. An early attempt also needs its
++terminated-path metric (word 1) below ``PAGE_THR``. An attempt is early when it
++starts before the burst at position 3 of its block has been equalized and ends
++before a burst with another tag has been taken. The attempt after position 3, and an
++attempt that ends after its block has ended, pass on the Fire check alone. Only a
++passing attempt closes the block and raises ``rf_ctrl[0]``.
++
+ Every block that took at least one burst sends exactly one record, from its passing
+ attempt or else from its last attempt. A block that is cut by a clk_core reset sends
+ nothing. A record that is being sent when ``core_rst_n`` is asserted ends at once,
+@@ -337,9 +345,10 @@
+      - A final attempt of an ended block and an early attempt of the new block
+      - The final attempt runs first, because it became due first.
+    * - A configuration register
+-     - A write and a burst or block that reads it
++     - A write and a burst, block or attempt that reads it
+      - The value at the moment of reading is used, as given in the table above. A
+-       write never changes an equalization or a block already started.
++       write to ``CTRL`` or ``TSC`` never changes an equalization or a block already
++       started. A write to ``PAGE_THR`` is used by every attempt that ends after it.
+    * - ``rf_ctrl[0]``
+      - A pass of the current block and a header with a new tag on one cycle
+      - The new tag wins: the bit ends low.
+--- a/doc/plan.rst
++++ b/doc/plan.rst
+@@ -237,8 +237,9 @@
+ 
+ Fire check
+    The remainder is accumulated while the traceback runs, lowest power first: bit
+-   ``u(k)`` for ``k = 223`` down to 0 carries ``D^(223 - k)``. The attempt passes
+-   when the remainder equals all ones.
++   ``u(k)`` for ``k = 223`` down to 0 carries ``D^(223 - k)``. The Fire check
++   passes when the remainder equals all ones. Whether the attempt passes also
++   depends on the false-page guard (see Sequencing).
+ 
+ Equalization
+ ------------
+@@ -342,6 +343,18 @@
+    is taken, which is before that burst's equalization, so it runs ahead of the new
+    block's early attempts and delays them by at most one attempt.
+ 
++False-page guard
++   An attempt is early when it starts before the burst at position 3 of its block
++   has been equalized and ends before its block has ended. An early attempt passes
++   only when the Fire check passes and its terminated-path metric is below
++   ``PAGE_THR``, read when the attempt ends. Every other attempt, which is the
++   attempt after position 3 or one that ends after its block has ended, passes on
++   the Fire check alone. This pass is the one that closes the block, sets the pass
++   bit of the record and raises ``rf_ctrl[0]``. A Fire check can pass by chance on
++   the soft values of two bursts, and the guard keeps such a pass from stopping the
++   radio. The default 0xFFFF lets every attempt through, because the metric never
++   exceeds 57,912.
++
+ Closing
+    A block closes when an attempt passes or when its attempt after position 3 ends.
+    A due attempt of a closed block is cancelled. The block gets no further attempt.
+@@ -471,7 +484,7 @@
+      - ``PAGE_THR``
+      - 15:0
+      - 0xFFFF
+-     - False-page threshold, reserved for the false-page guard; has no effect
++     - False-page threshold, read when an attempt ends
+    * - 0x03
+      - ``ERASE_THR``
+      - 7:0
+--- a/model/gen_cases.py
++++ b/model/gen_cases.py
+@@ -21,6 +21,9 @@
+     "strong": ([90 + 20j, 15 - 10j, 0, 0, 0], 0),
+ }
+ 
++# Noise on channel "c" at which many blocks pass after position 1 with a metric above zero
++NOISY_PASS_1 = 16.0
++
+ # Noise levels in 8-bit sample units, chosen by trial on channel "a"
+ QUIET = 4.0
+ NOISY_PASS_2 = 22.0
+@@ -295,6 +298,14 @@
+     stimulus.config([(0x01, 2)])
+     stimulus.block(0x73, second, (1, 2, 3))
+ 
++    # False-page threshold at the metric of every attempt of the block
++    stimulus.config([(0x02, 27)])
++    stimulus.block(0x76, Block(5712, tsc=2, channel="c", sigma=NOISY_PASS_1))
++
++    # Final attempt at a new tag with a metric over the threshold
++    stimulus.config([(0x00, 0)])
++    stimulus.block(0x77, Block(5726, tsc=2, channel="c", sigma=NOISY_PASS_1), (0, 1, 2))
++
+     # Bits above the register widths
+     stimulus.config([(0x01, 0xFFF3), (0x00, 0xFFFE), (0x03, 0x01AB), (0xFF, 0x0001)])
+     stimulus.block(0x74, Block(5500, tsc=3, sigma=QUIET))
+@@ -304,9 +315,11 @@
+                 (0x71, 0x3, 1),
+                 (0x72, 0xF, 1),
+                 (0x73, 0x3, 1),
++                (0x76, 0x3, 0), (0x76, 0x7, 0), (0x76, 0xF, 1),
++                (0x77, 0x7, 1),
+                 (0x74, 0xF, 1),
+                 (0x75, 0x3, 1)]
+-    return stimulus, expected, [0x70, 0x71, 0x72, 0x73, 0x74, 0x75]
++    return stimulus, expected, [0x70, 0x71, 0x72, 0x73, 0x76, 0x77, 0x74, 0x75]
+ 
+ 
+ def case_malformed(depth):
+--- a/model/pchd_model.py
++++ b/model/pchd_model.py
+@@ -597,6 +597,12 @@
+     def attempt(self, block, ended):
+         result = decode(self.banks, block.mask, block.half)
+         block.attempted.add(block.mask)
++
++        # Guard an early pass with the terminated-path metric
++        early = not ended and not block.mask & 8
++        guarded = early and result["passed"] and result["metric"] >= self.config["page_thr"]
++        if guarded:
++            result["passed"] = False
+         passed = result["passed"]
+         highest = block.mask.bit_length() - 1 if block.mask else 0
+         rise = int(passed and not ended)
+@@ -611,9 +617,9 @@
+         self.decodes.append(result)
+         self.attempts.append((block.tag << 8) | (block.mask << 4) | (highest << 2)
+                              | (rise << 1) | int(passed))
+-        self.note("attempt %02x mask %x metric %d %s%s" %
++        self.note("attempt %02x mask %x metric %d %s%s%s" %
+                   (block.tag, block.mask, result["metric"], "pass" if passed else "fail",
+-                   " (final)" if ended else ""))
++                   " (final)" if ended else "", " (metric not under PAGE_THR)" if guarded else ""))
+ 
+         if passed or ended or highest == 3:
+             block.closed = True
+--- a/rtl/pchd.sv
++++ b/rtl/pchd.sv
+@@ -49,6 +49,7 @@
+   logic         cfg_wr_en;
+   logic [7:0]   cfg_wr_addr;
+   logic [15:0]  cfg_wr_data;
++  logic [15:0]  cfg_page_thr;
+   logic         cfg_early;
+   logic [2:0]   cfg_tsc;
+ 
+@@ -218,7 +219,7 @@
+     .cfg_wr_data   (cfg_wr_data)
+   );
+ 
+-  // The thresholds have no reader until the false-page and erasure changes
++  // The erasure threshold has no reader until the burst-erasure change
+   pchd_cfg u_cfg (
+     .clk       (clk_core),
+     .rst_n     (rst_n),
+@@ -228,7 +229,7 @@
+     .wr_data   (cfg_wr_data),
+     .early     (cfg_early),
+     .tsc       (cfg_tsc),
+-    .page_thr  (),
++    .page_thr  (cfg_page_thr),
+     .erase_thr ()
+   );
+ 
+@@ -429,6 +430,7 @@
+     .offer_tag   (offer_tag),
+     .offer_drop  (offer_drop),
+     .cfg_early   (cfg_early),
++    .cfg_page_thr (cfg_page_thr),
+     .eq_start    (eq_start),
+     .eq_pos      (eq_pos),
+     .eq_half     (eq_half),
+@@ -441,6 +443,7 @@
+     .tb_start    (tb_start),
+     .tb_done     (tb_done),
+     .tb_pass     (tb_pass),
++    .att_metric  (metric),
+     .res_sending (res_sending),
+     .rec_load    (rec_load),
+     .rec_send    (rec_send),
+--- a/rtl/pchd_seq.sv
++++ b/rtl/pchd_seq.sv
+@@ -9,6 +9,7 @@
+   input  logic [7:0]  offer_tag,
+   output logic        offer_drop,
+   input  logic        cfg_early,
++  input  logic [15:0] cfg_page_thr,
+   output logic        eq_start,
+   output logic [1:0]  eq_pos,
+   output logic        eq_half,
+@@ -21,6 +22,7 @@
+   output logic        tb_start,
+   input  logic        tb_done,
+   input  logic        tb_pass,
++  input  logic [15:0] att_metric,
+   input  logic        res_sending,
+   output logic        rec_load,
+   output logic        rec_send,
+@@ -74,6 +76,8 @@
+   logic             att_active;
+   logic             att_end;
+   logic             passed;
++  logic             early_attempt;
++  logic             page_ok;
+   logic             closing;
+   logic             eq_end;
+   logic             offer_new;
+@@ -116,8 +120,12 @@
+   assign att_active = (att_phase != ATT_IDLE);
+   assign att_end    = (att_phase == ATT_TB) & tb_done;
+ 
+-  // Keep the pass a single gate on the Fire result
+-  assign passed  = tb_pass;
++  // Guard an early pass with the terminated-path metric
++  // An attempt without position 3, of a block that has not ended, is early. Its pass also needs
++  // a metric under PAGE_THR, so that a Fire check passed by chance on few bursts stops no radio.
++  assign early_attempt = ~att_mask[3] & ~ended[att_slot];
++  assign page_ok       = ~early_attempt | (att_metric < cfg_page_thr);
++  assign passed        = tb_pass & page_ok;
+   assign closing = passed | att_mask[3];
+ 
+   // Register the packet reader's offer
+--- a/tests/cases/README.rst
++++ b/tests/cases/README.rst
+@@ -126,6 +126,10 @@
+        ``TSC`` in one packet (0x71), early decoding switched off for block 0x72 and
+        on again between its bursts, a training sequence change between the bursts of
+        block 0x73, and writes with bits above the register widths (0x74 and 0x75).
++       ``PAGE_THR`` is set to 27, which equals the metric of every attempt of block
++       0x76, so its early attempts fail and it passes after position 3. Block 0x77,
++       with early decoding off, ends at block 0x74 and its final attempt passes with
++       a metric of 46, over the threshold.
+    * - ``malformed``
+      - A stray word and a burst that ends early (block 0x80), a burst without its last
+        mark and a header inside an open burst (0x81), two configuration packets whose
