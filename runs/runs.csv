@@ -14,3 +14,4 @@ route-01,uncommitted,route,1.029,0.000,0.038,0,0,628098,38549,"Extracted, both m
 signoff-01,a1e172b,signoff,1.155,0.000,0.030,0,0,628098,38549,"whole sign-off run: 27 passed; crossings failed on the shift entry (fixed), record missing; mutants open 23 of 30"
 rtl-freeze,a1e172b,freeze,,,,,,,31950,"RTL frozen; die 1675.68 x 1126.44 um, 1887553 um2 at 46% starting utilization"
 checks-01,6f1bc72,checks,,,,,,,,"make signoff from a clean checkout: scan shift 0 mismatches in 8 chains, no unknown control output, idle power 9.7% of load, utilization 45.92%, insertion 1.680 ns, skew 0.326 ns, 28 and 52 free slots; each broken input fails"
+signoff-02,6f1bc72,signoff,1.153,0.000,0.057,0,0,629346,38771,"make signoff from a clean checkout: SIGNOFF PASS, 29 passed; IR 0.024%; mutants 26 of 30"

@@ -1,0 +1,21 @@
+name,figure,value
+pchd-base,bench_cycles,19729
+pchd-base,bench_decode_cycles,465
+pchd-base,bench_decode_latency,699
+pchd-base,bench_equalize_cycles,214
+pchd-base,bench_idle_end_ns,50812
+pchd-base,bench_idle_start_ns,812
+pchd-base,bench_input_stall_cycles,0
+pchd-base,cell_area_um2,629346
+pchd-base,core_area_um2,1.8273e+06
+pchd-base,die_area_um2,1.88755e+06
+pchd-base,excepted_endpoints,9388
+pchd-base,exceptions,26
+pchd-base,hold_slack_ns,0.056908
+pchd-base,max_delays_ns,7.299
+pchd-base,period_ns,7.299
+pchd-base,power_mw,10.193
+pchd-base,setup_slack_ns,1.15305
+pchd-base,synth_cells,33367
+pchd-base,timed_endpoints,28722
+pchd-base,wire_length_um,2.01908e+06
