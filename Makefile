@@ -166,3 +166,34 @@ signoff: flow layout views
 	signoff run signoff/pchd.toml -j 8 $(SIGNOFF_ARGS)
 
 .PHONY: signoff
+
+# Functional ECOs, each a script on the routed database before it
+# Each ECO's netlist is synthesized from its patched sources only to give the cells that its
+# script copies into the database.
+ECO1_DIR = build/eco1
+ECO2_DIR = build/eco2
+
+eco1: route eco1-src
+	$(MAKE) synth SYNTH_RTL="$(sort $(wildcard $(ECO1_DIR)/src/rtl/*.sv))" SYNTH_DIR=$(ECO1_DIR)/synth
+	$(MAKE) eco-layout ECO=eco1 ECO_START=$(FLOW_DIR)/final.odb FLOW_DIR=$(ECO1_DIR)
+
+eco2: eco1 eco2-src
+	$(MAKE) synth SYNTH_RTL="$(sort $(wildcard $(ECO2_DIR)/src/rtl/*.sv))" SYNTH_DIR=$(ECO2_DIR)/synth
+	$(MAKE) eco-layout ECO=eco2 ECO_START=$(ECO1_DIR)/final.odb FLOW_DIR=$(ECO2_DIR)
+
+ECO_NETLIST = $(FLOW_DIR)/synth/pchd.v
+
+eco-layout:
+	$(call stage,$(ECO),$(ECO_START) $(ECO_NETLIST) flow/$(ECO).tcl flow/eco_common.tcl $(FLOW_SHARED),ECO_DIR=$(FLOW_DIR) ECO_START=$(ECO_START) ECO_NETLIST=$(ECO_NETLIST) $(LAYOUT) flow/$(ECO).tcl)
+	@grep -E "^(Guard|New cells|Cells added|Antenna faults|Router violations|Extracted|FAIL)" $(FLOW_DIR)/$(ECO).log
+	$(call stage,gds,$(FLOW_DIR)/final.def flow/gds.py,$(GDS_CMD) flow/gds.py)
+
+# Prove each ECO's routed netlist equal to its patched RTL
+eco1-equiv eco2-equiv: eco%-equiv:
+	$(MAKE) equiv EQ_NETLIST=build/eco$*/final.v SYNTH_RTL="$(sort $(wildcard build/eco$*/src/rtl/*.sv))" \
+	  SYNTH_DIR=build/eco$*/synth EQ_DIR=$(shell realpath -m build)/eco$*/equiv
+
+.PHONY: eco1 eco2 eco-layout eco1-equiv eco2-equiv
+
+# Patched copies of the sources for the ECOs
+include eco/eco.mk

@@ -103,13 +103,16 @@
  # Noise levels in 8-bit sample units, chosen by trial on channel "a"
  QUIET = 4.0
  NOISY_PASS_2 = 22.0
-@@ -295,6 +298,14 @@
+@@ -295,6 +298,17 @@
      stimulus.config([(0x01, 2)])
      stimulus.block(0x73, second, (1, 2, 3))
  
 +    # False-page threshold at the metric of every attempt of the block
 +    stimulus.config([(0x02, 27)])
 +    stimulus.block(0x76, Block(5712, tsc=2, channel="c", sigma=NOISY_PASS_1))
++
++    # The same block again, so that the guard is also seen in the other bank half
++    stimulus.block(0x7A, Block(5712, tsc=2, channel="c", sigma=NOISY_PASS_1))
 +
 +    # Final attempt at a new tag with a metric over the threshold
 +    stimulus.config([(0x00, 0)])
@@ -118,16 +121,17 @@
      # Bits above the register widths
      stimulus.config([(0x01, 0xFFF3), (0x00, 0xFFFE), (0x03, 0x01AB), (0xFF, 0x0001)])
      stimulus.block(0x74, Block(5500, tsc=3, sigma=QUIET))
-@@ -304,9 +315,11 @@
+@@ -304,9 +318,12 @@
                  (0x71, 0x3, 1),
                  (0x72, 0xF, 1),
                  (0x73, 0x3, 1),
 +                (0x76, 0x3, 0), (0x76, 0x7, 0), (0x76, 0xF, 1),
++                (0x7A, 0x3, 0), (0x7A, 0x7, 0), (0x7A, 0xF, 1),
 +                (0x77, 0x7, 1),
                  (0x74, 0xF, 1),
                  (0x75, 0x3, 1)]
 -    return stimulus, expected, [0x70, 0x71, 0x72, 0x73, 0x74, 0x75]
-+    return stimulus, expected, [0x70, 0x71, 0x72, 0x73, 0x76, 0x77, 0x74, 0x75]
++    return stimulus, expected, [0x70, 0x71, 0x72, 0x73, 0x76, 0x7A, 0x77, 0x74, 0x75]
  
  
  def case_malformed(depth):
@@ -246,12 +250,13 @@
    // Register the packet reader's offer
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -126,6 +126,10 @@
+@@ -126,6 +126,11 @@
         ``TSC`` in one packet (0x71), early decoding switched off for block 0x72 and
         on again between its bursts, a training sequence change between the bursts of
         block 0x73, and writes with bits above the register widths (0x74 and 0x75).
 +       ``PAGE_THR`` is set to 27, which equals the metric of every attempt of block
-+       0x76, so its early attempts fail and it passes after position 3. Block 0x77,
++       0x76, so its early attempts fail and it passes after position 3. Block 0x7A
++       repeats it in the other bank half. Block 0x77,
 +       with early decoding off, ends at block 0x74 and its final attempt passes with
 +       a metric of 46, over the threshold.
     * - ``malformed``

@@ -1,14 +1,8 @@
-include = "signoff/pchd.limits.toml"
-design = "design.json"
+include = ["signoff/pchd.limits.toml", "signoff/$variant.toml"]
 name = "pchd-$variant"
 
 [vars]
 variant = "base"
-
-[files]
-synth = "build/synth/pchd.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -1,0 +1,194 @@
+# Burst erasure ECO of pchd
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
+set_thread_count $thread_count
+set eco_prefix eco2
+set eco_dir $::env(ECO_DIR)
+set report_dir $eco_dir/reports
+file mkdir $report_dir
+
+# Read the routed design at both corners
+read_corner_libraries
+read_db $::env(ECO_START)
+set ::clock_tree_built 1
+read_modes
+source $rc_file
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Keep signals on Metal2 to Metal5
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Open an incremental routing session
+global_route -start_incremental
+
+# Read the netlist of the changed RTL
+read_eco_netlist $::env(ECO_NETLIST)
+set new_cells {}
+set new_registers {}
+set touched_nets [dict create]
+
+# Find the registers and clock gates whose inputs the new registers reach
+set changed [changed_endpoints]
+puts "Changed inputs: [llength $changed]"
+
+# Index the block's logic ahead of the changed inputs by random patterns
+# Register outputs of the same name get the same patterns in both netlists, so a block net
+# with the patterns of an ECO net can stand for it; the equivalence check proves the result.
+read_cell_functions [lindex $slow_libs 0]
+set pattern_bits 2048
+set pattern_mask [expr {(1 << $pattern_bits) - 1}]
+foreach endpoint $changed {
+  foreach iterm [block_endpoint {*}$endpoint] {
+    block_word [$iterm getNet]
+  }
+}
+puts "Block nets indexed: [array size word_nets]"
+
+# Feed each changed input from the ECO netlist's cone
+# Gates of the block with the same function on the same nets are reused, so only the
+# changed part of each cone is copied.
+foreach endpoint $changed {
+  lassign $endpoint inst pin
+  set target [block_endpoint $inst $pin]
+  set net [eco_net [dict get $eco_pins($inst) $pin]]
+  foreach iterm $target {
+    set old [$iterm getNet]
+    if {$old eq $net} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $net
+    touch_net $old
+    touch_net $net
+  }
+}
+puts "New cells: [llength $new_cells], of them registers: [llength $new_registers]"
+
+# Place the new cells beside their loads, all others locked
+# The registers go first, within reach of their clock gates, and the logic follows them.
+set gate_reach 100.0
+spread_new_cells $new_cells
+pull_to_gates $new_registers $gate_reach
+set new_logic {}
+foreach inst $new_cells {
+  if {[lsearch -exact $new_registers $inst] < 0} {
+    lappend new_logic $inst
+  }
+}
+spread_new_cells $new_logic
+join_regions
+clear_fillers $new_cells 40.0 15.2
+place_new_cells $new_cells
+
+# Hang each new register on a free leaf of its clock gate
+set holds {}
+foreach inst $new_registers {
+  lappend holds {*}[join_clock_leaf $inst [matching_gates [netlist_name $inst]] $clock_cluster_size]
+}
+if {[llength $holds] > 0} {
+  spread_new_cells $holds
+  join_regions
+  clear_fillers $holds 20.0 7.6
+  place_new_cells $holds
+  lappend new_cells {*}$holds
+}
+
+# Tap the reset and scan enable trees where they have room
+set enable_tree [buffer_tree [[$block findBTerm $scan_enable_port] getNet]]
+foreach inst $new_registers {
+  set reset_tree [buffer_tree [buffer_root [reset_net [netlist_name $inst]]]]
+  tap_tree [$inst findITerm RESET_B] $reset_tree $design_max_fanout
+  tap_tree [$inst findITerm SCE] $enable_tree $design_max_fanout
+}
+
+# Stitch each new register into the chain of its nearest scan flop
+set scan_masters [lmap {plain scan} $scan_swap {set scan}]
+foreach inst $new_registers {
+  stitch_new_register $inst $scan_masters $core_clock_port
+}
+
+# Buffer the new loads of nets past the fanout limit
+set buffers [buffer_new_loads $new_cells $design_max_fanout]
+if {[llength $buffers] > 0} {
+  spread_new_cells $buffers
+  join_regions
+  clear_fillers $buffers 20.0 7.6
+  place_new_cells $buffers
+  lappend new_cells {*}$buffers
+}
+
+# Route the touched nets again
+route_touched $report_dir/route_drc.rpt
+
+# Delay the new registers' short paths, and route again
+# The new flops may sit on other leaves than the flops that feed them, so a direct link can
+# lose hold to the skew between the leaves. Each round of delays moves wires, so the check
+# runs again on the new routes.
+for {set round 0} {$round < 3} {incr round} {
+  extract_parasitics -for_timing -ext_model_file $extraction_rules
+  global_route -start_incremental
+  set delays [delay_short_links $new_registers {func_slow func_fast shift_slow shift_fast} $hold_margin]
+  if {[llength $delays] == 0} {
+    global_route -end_incremental
+    break
+  }
+  spread_new_cells $delays
+  join_regions
+  clear_fillers $delays 20.0 7.6
+  place_new_cells $delays
+  lappend new_cells {*}$delays
+  route_touched $report_dir/route_drc.rpt
+}
+puts "Cells added: [llength $new_cells], of them registers: [llength $new_registers]"
+
+# Repair the antenna faults left and route again
+set antenna_faults [check_antennas -report_file $report_dir/antenna.rpt]
+puts "Antenna faults after the ECO route: $antenna_faults"
+if {$antenna_faults > 0} {
+  repair_antennas $antenna_cell -ratio_margin $antenna_margin
+  detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+  set antenna_faults [check_antennas -report_file $report_dir/antenna.rpt]
+  puts "Antenna faults after repair: $antenna_faults"
+}
+
+# Fill the cleared rows and join the new cells to the supplies
+filler_placement -prefix ${eco_prefix}_FILLER_ $filler_cells
+global_connect
+check_placement -verbose
+
+# Save the changed design
+write_db $eco_dir/final.odb
+write_def $eco_dir/final.def
+write_verilog $eco_dir/final.v
+puts "ECO design saved"
+
+# Count the router's violations
+detailed_route -check_only -output_drc $report_dir/final_drc.rpt -verbose 1
+set drc_file [open $report_dir/final_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $drc_file]]
+close $drc_file
+puts "Router violations: $violations"
+
+# Time the extracted layout at both corners
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+set figures [open $report_dir/eco_figures.txt w]
+foreach scene {func_slow func_fast shift_slow shift_fast} {
+  set setup [scene_slack $scene max]
+  set hold [scene_slack $scene min]
+  puts "Extracted, $scene: setup WNS $setup ns, hold WNS $hold ns"
+  puts $figures "setup_wns_${scene}_ns $setup"
+  puts $figures "hold_wns_${scene}_ns $hold"
+}
+puts $figures "cells_added [llength $new_cells]"
+puts $figures "registers_added [llength $new_registers]"
+puts $figures "antenna_faults $antenna_faults"
+puts $figures "router_violations $violations"
+close $figures
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} \
+  -digits 3 > $report_dir/eco_worst_paths.rpt
