@@ -97,7 +97,7 @@ BAD_TREE_SDC = tests/cases/bad_clock_tree.sdc
 clock_tree: route
 	$(PNR_CMD) -threads $(THREADS) -exit scripts/clock_tree.tcl > $(FLOW_DIR)/clock_tree.log 2>&1 \
 	  || { grep -E "^(FAIL|Clock tree)" $(FLOW_DIR)/clock_tree.log; exit 1; }
-	@grep -vE "^(read|wrote|generated-by|\[)" $(FLOW_DIR)/clock_tree.log
+	@grep -E "^(layout|sinks|macro|insertion|skew|earliest|latest|capture|least|u_|free|Clock tree|FAIL)" $(FLOW_DIR)/clock_tree.log
 	@echo "clock_tree: $(BAD_TREE) must fail"
 	@CLOCK_LAYOUT=$(BAD_TREE) CLOCK_SDC=$(BAD_TREE_SDC) CLOCK_REPORT=$(FLOW_DIR)/reports/clock_tree_bad.txt \
 	  $(PNR_CMD) -exit scripts/clock_tree.tcl > $(FLOW_DIR)/clock_tree_bad.log 2>&1 \

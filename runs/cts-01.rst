@@ -15,10 +15,8 @@ Insertion delay
 ---------------
 
 The first tree was built with a buffer distance of 200 um, every buffer size and the
-placement regions in force. The builder reported::
-
-   [INFO CTS-0901]  Latency 3432.8 - 3771.5 ps, skew 338.7 ps, ... wire 155463 um
-   [INFO CTS-0017]     Max level of the clock tree: 26.
+placement regions in force. The tree builder reported a latency of 3,433 to 3,772 ps,
+a skew of 339 ps, 155,463 um of clock wire and 26 levels.
 
 The latest sink, ``u_bbuf0.u_mem/B_CLK``, was reached through 25 cells. The port net
 alone took 0.9 ns into a root buffer at the middle of the die, and most levels were
