@@ -50,38 +50,472 @@ foreach endpoint $changed {
 }
 puts "Block nets indexed: [array size word_nets]"
 
-# Feed each changed input from the ECO netlist's cone
-# Gates of the block with the same function on the same nets are reused, so only the
-# changed part of each cone is copied.
-foreach endpoint $changed {
-  lassign $endpoint inst pin
-  set target [block_endpoint $inst $pin]
-  set net [eco_net [dict get $eco_pins($inst) $pin]]
-  foreach iterm $target {
-    set old [$iterm getNet]
-    if {$old eq $net} {
+# Give an ECO net's patterns as the old design would have them
+# With ERASE_THR at 0 no burst is weak, and the attempt after position 3 is the one whose
+# mask holds position 3, so an ECO net then matches the block net that the change rewires.
+proc old_word {name} {
+  global old_words eco_driver eco_master eco_pins pattern_mask
+  if {[info exists old_words($name)]} {
+    return $old_words($name)
+  }
+  if {![info exists eco_driver($name)]} {
+    return [eco_word $name]
+  }
+  lassign $eco_driver($name) inst pin
+  set master $eco_master($inst)
+  if {[is_state_master $master]} {
+    if {[string match {u_cfg.erase_thr*} $inst]} {
+      set word 0
+    } elseif {[string match {u_seq.att_last*} $inst]} {
+      set word [leaf_word {u_seq.att_mask[3]$_DFFE_PP0P_/Q}]
+    } else {
+      set word [leaf_word $inst/Q]
+    }
+    if {$pin eq "Q_N"} {
+      set word [expr {~$word & $pattern_mask}]
+    }
+    set old_words($name) $word
+    return $word
+  }
+  set values {}
+  foreach {input input_net} $eco_pins($inst) {
+    if {$input ne $pin} {
+      lappend values $input [old_word $input_net]
+    }
+  }
+  set old_words($name) [cell_word $master $pin $values]
+  return $old_words($name)
+}
+
+# Give a block net's patterns with some block nets replaced by ECO nets
+proc patched_word {net} {
+  global patched_words replaced pattern_mask
+  set name [$net getName]
+  if {[info exists patched_words($name)]} {
+    return $patched_words($name)
+  }
+  if {[dict exists $replaced $name]} {
+    lassign [dict get $replaced $name] eco_net inverted
+    set word [eco_word $eco_net]
+    if {$inverted} {
+      set word [expr {~$word & $pattern_mask}]
+    }
+    set patched_words($name) $word
+    return $word
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [[[$driver getInst] getMaster] isSequential] || [[[$driver getInst] getMaster] isBlock]} {
+    set patched_words($name) [block_word $net]
+    return $patched_words($name)
+  }
+  set inst [$driver getInst]
+  set values {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend values [[$iterm getMTerm] getName] [patched_word [$iterm getNet]]
+    }
+  }
+  set patched_words($name) [cell_word [[$inst getMaster] getName] [[$driver getMTerm] getName] $values]
+  return $patched_words($name)
+}
+
+# Count the changed inputs whose patched patterns match the ECO netlist
+proc matched_inputs {targets} {
+  global patched_words
+  array unset patched_words
+  set matched 0
+  foreach target $targets {
+    lassign $target iterm word
+    if {[patched_word [$iterm getNet]] == $word} {
+      incr matched
+    }
+  }
+  return $matched
+}
+
+# List the register and clock gate inputs that a block net reaches through logic
+proc block_reach {net} {
+  set found {}
+  set pending [list $net]
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
       continue
     }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [$inst findITerm GCLK] ne "NULL"} {
+        lappend found [$inst getName]/[[$iterm getMTerm] getName]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Collect the changed inputs with their patterns in the ECO netlist
+set targets {}
+set changed_pins [dict create]
+foreach endpoint $changed {
+  lassign $endpoint inst pin
+  set word [eco_word [dict get $eco_pins($inst) $pin]]
+  foreach iterm [block_endpoint $inst $pin] {
+    lappend targets [list $iterm $word]
+    dict set changed_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] 1
+  }
+}
+
+# List the ECO nets that read a new register, nearest to the new registers first
+# Each one whose old patterns a block net has is a point where the change can be made.
+set points {}
+set seen [dict create]
+set pending {}
+foreach endpoint $changed {
+  lappend pending [dict get $eco_pins([lindex $endpoint 0]) [lindex $endpoint 1]]
+}
+while {[llength $pending] > 0} {
+  set name [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[dict exists $seen $name] || ![info exists eco_driver($name)] || ![reads_new_register $name]} {
+    continue
+  }
+  dict set seen $name 1
+  lassign $eco_driver($name) inst pin
+  if {[is_state_master $eco_master($inst)]} {
+    continue
+  }
+  set word [old_word $name]
+  foreach {key inverted} [list $word 0 [expr {~$word & $pattern_mask}] 1] {
+    set ones [word_ones $key]
+    if {[info exists word_nets($key)] && $ones > 0 && $ones < $pattern_bits} {
+      lappend points [list $name [$word_nets($key) getName] $inverted]
+    }
+  }
+  foreach {input input_net} $eco_pins($inst) {
+    if {$input ne $pin} {
+      lappend pending $input_net
+    }
+  }
+}
+set points [lreverse $points]
+
+# Choose the points that bring more changed inputs to the ECO netlist's patterns
+# A block net qualifies only when all that it reaches is a changed input.
+set replaced [dict create]
+set matched [matched_inputs $targets]
+puts "Changed inputs matched before the patch: $matched of [llength $targets]"
+foreach point $points {
+  lassign $point eco_net block_net inverted
+  if {[dict exists $replaced $block_net]} {
+    continue
+  }
+  set outside 0
+  foreach key [block_reach [$block findNet $block_net]] {
+    if {![dict exists $changed_pins $key]} {
+      incr outside
+    }
+  }
+  if {$outside > 0} {
+    continue
+  }
+  set trial $replaced
+  dict set replaced $block_net [list $eco_net $inverted]
+  set count [matched_inputs $targets]
+  if {$count > $matched} {
+    puts "Point: $block_net takes ECO net $eco_net[expr {$inverted ? ", inverted" : ""}], $count inputs match"
+    set matched $count
+  } else {
+    set replaced $trial
+  }
+}
+
+# Build each point from the ECO netlist and move the block net's loads to it
+set old_drivers {}
+dict for {block_net point} $replaced {
+  lassign $point eco_net inverted
+  set net [eco_net $eco_net]
+  if {$inverted} {
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_1] [eco_name ${eco_net}_inverted]]
+    lappend new_cells $inverter
+    [$inverter findITerm A] connect $net
+    set net [odb::dbNet_create $block [eco_net_name ${eco_net}_inverted]]
+    [$inverter findITerm Y] connect $net
+    touch_net $net
+  }
+  set old [$block findNet $block_net]
+  foreach iterm [$old getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+    } elseif {[$iterm isOutputSignal]} {
+      lappend old_drivers [$iterm getInst]
+    }
+  }
+  touch_net $old
+  touch_net $net
+}
+
+# Feed the changed inputs left from the ECO netlist's cone
+array unset patched_words
+foreach endpoint $changed {
+  lassign $endpoint inst pin
+  set word [eco_word [dict get $eco_pins($inst) $pin]]
+  foreach iterm [block_endpoint $inst $pin] {
+    set old [$iterm getNet]
+    if {[patched_word $old] == $word} {
+      continue
+    }
+    set net [eco_net [dict get $eco_pins($inst) $pin]]
+    puts "Input fed from its cone: [[$iterm getInst] getName]/$pin"
     $iterm disconnect
     $iterm connect $net
     touch_net $old
     touch_net $net
   }
 }
+
+# Load each new register through one multiplexer where its copy holds it with two gates
+# Synthesis holds a register by an inverted AND-OR gate and an inverter on the enable and its
+# complement. A multiplexer on the enable alone does the same in one cell and one enable load.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+set mux_master [[ord::get_db] findMaster sg13g2_mux2_1]
+set merged 0
+foreach inst $new_registers {
+  set d_pin [$inst findITerm D]
+  set d_driver [net_driver [$d_pin getNet]]
+  if {$d_driver eq "" || ![string match sg13g2_inv_* [[[$d_driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set inverter [$d_driver getInst]
+  set gate_driver [net_driver [[$inverter findITerm A] getNet]]
+  if {$gate_driver eq "" || [[[$gate_driver getInst] getMaster] getName] ne "sg13g2_a22oi_1"} {
+    continue
+  }
+  set gate [$gate_driver getInst]
+  set q_net [[$inst findITerm Q] getNet]
+  set pins [dict create]
+  foreach pin {A1 A2 B1 B2} {
+    dict set pins $pin [[$gate findITerm $pin] getNet]
+  }
+  set form ""
+  foreach {hold hold_enable load load_enable} {A2 A1 B1 B2 A1 A2 B1 B2 B2 B1 A1 A2 B1 B2 A1 A2} {
+    if {[dict get $pins $hold] eq $q_net} {
+      set form [list $hold_enable $load $load_enable]
+      break
+    }
+  }
+  if {$form eq "" || [net_loads [[$inverter findITerm Y] getNet]] != 1 || [net_loads [[$gate findITerm Y] getNet]] != 1} {
+    continue
+  }
+  lassign $form hold_enable load load_enable
+  set enable [dict get $pins $load_enable]
+  set enable_bar [net_driver [dict get $pins $hold_enable]]
+  if {$enable_bar eq "" || ![string match sg13g2_inv_* [[[$enable_bar getInst] getMaster] getName]]
+      || [[[$enable_bar getInst] findITerm A] getNet] ne $enable} {
+    continue
+  }
+  set mux [odb::dbInst_create $block $mux_master [eco_name [$inst getName]_load]]
+  [$mux findITerm A0] connect $q_net
+  [$mux findITerm A1] connect [dict get $pins $load]
+  [$mux findITerm S] connect $enable
+  set d_net [$d_pin getNet]
+  [$mux findITerm X] connect $d_net
+  foreach cell [list $inverter $gate] {
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isOutputSignal] && $net ne $d_net} {
+        dict unset touched_nets [$net getName]
+        odb::dbNet_destroy $net
+      } elseif {$net ne "NULL" && [$iterm isInputSignal]} {
+        touch_net $net
+      }
+    }
+    set index [lsearch -exact $new_cells $cell]
+    set new_cells [lreplace $new_cells $index $index]
+    odb::dbInst_destroy $cell
+  }
+  lappend new_cells $mux
+  touch_net $d_net
+  incr merged
+}
+
+# Drop the enable inverters that no gate reads now
+foreach inst $new_cells {
+  if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [net_loads $output] == 0 && [llength [$output getBTerms]] == 0} {
+      touch_net [[$inst findITerm A] getNet]
+      dict unset touched_nets [$output getName]
+      odb::dbNet_destroy $output
+      set index [lsearch -exact $new_cells $inst]
+      set new_cells [lreplace $new_cells $index $index]
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+puts "Registers loaded through a multiplexer: $merged"
 puts "New cells: [llength $new_cells], of them registers: [llength $new_registers]"
+
+# Remove the old gates that drive nothing now
+# Their nets lose their wires with them, and the cells are listed as removed in the sign-off.
+set removed {}
+set gone [dict create]
+set pending $old_drivers
+while {[llength $pending] > 0} {
+  set inst [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[dict exists $gone $inst]} {
+    continue
+  }
+  set used 0
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isOutputSignal] && ([net_loads $net] > 0 || [llength [$net getBTerms]] > 0)} {
+      set used 1
+    } elseif {[$iterm isInputSignal]} {
+      lappend inputs $net
+    }
+  }
+  if {$used || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [lsearch -exact $new_cells $inst] >= 0} {
+    continue
+  }
+  lappend removed [$inst getName]
+  dict set gone $inst 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$iterm isOutputSignal]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict unset touched_nets [$net getName]
+      odb::dbNet_destroy $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $inputs {
+    touch_net $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend pending [$iterm getInst]
+      }
+    }
+  }
+}
+puts "Cells removed: [llength $removed]"
+set removed_file [open $report_dir/removed_cells.txt w]
+puts $removed_file [join [lsort $removed] \n]
+close $removed_file
+
+# Drive each threshold register's far loads through a buffer beside it
+# The threshold registers must sit on the configuration gate's leaves at the west edge, while
+# the compare belongs beside the burst's peak and the sequencer in the east. One strong buffer
+# per output carries the bit across the die, and the compare is placed by its eastern pins.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set far_buffers {}
+foreach inst $new_registers {
+  if {![string match {u_cfg.erase_thr*} [$inst getName]]} {
+    continue
+  }
+  set own {}
+  set pending [list [[$inst findITerm D] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [lsearch -exact $new_cells $driver] >= 0 && ![[$driver getMaster] isSequential]
+          && [lsearch -exact $own $driver] < 0} {
+        lappend own $driver
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend pending [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  foreach pin {Q Q_N} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [lsearch -exact $new_cells [$iterm getInst]] >= 0 && [lsearch -exact $own [$iterm getInst]] < 0} {
+        lappend far $iterm
+      }
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $buffer_master [eco_name [$inst getName]_${pin}_far]]
+    set output [odb::dbNet_create $block [eco_net_name [$inst getName]_${pin}_far]]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    touch_net $output
+    lappend far_buffers [list $buffer $inst]
+    lappend new_cells $buffer
+  }
+}
+puts "Threshold buffers: [llength $far_buffers]"
 
 # Place the new cells beside their loads, all others locked
 # The registers go first, within reach of their clock gates, and the logic follows them.
+# The threshold buffers are left out of the spreading and then put beside their registers.
 set gate_reach 100.0
-spread_new_cells $new_cells
+set buffers_only [lmap pair $far_buffers {lindex $pair 0}]
+set spread {}
+foreach inst $new_cells {
+  if {[lsearch -exact $buffers_only $inst] < 0} {
+    lappend spread $inst
+  }
+}
+spread_new_cells $spread
 pull_to_gates $new_registers $gate_reach
 set new_logic {}
-foreach inst $new_cells {
+foreach inst $spread {
   if {[lsearch -exact $new_registers $inst] < 0} {
     lappend new_logic $inst
   }
 }
 spread_new_cells $new_logic
+foreach pair $far_buffers {
+  lassign $pair buffer register
+  $buffer setLocation {*}[$register getLocation]
+  $buffer setPlacementStatus PLACED
+}
 join_regions
 clear_fillers $new_cells 40.0 15.2
 place_new_cells $new_cells
@@ -113,8 +547,98 @@ foreach inst $new_registers {
   stitch_new_register $inst $scan_masters $core_clock_port
 }
 
-# Buffer the new loads of nets past the fanout limit
-set buffers [buffer_new_loads $new_cells $design_max_fanout]
+# Keep the nets that new cells load within the fanout limit
+# A new load first moves to a net of the same buffer tree that has room. Where none has, a
+# buffer takes the new loads and enough old ones that the net itself ends within the limit.
+proc relieve_fanout {cells limit} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set buffers {}
+  set nets [dict create]
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$iterm isInputSignal] && [net_loads $net] > $limit} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set moving {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [lsearch -exact $cells [$iterm getInst]] >= 0} {
+        lappend moving $iterm
+      }
+    }
+
+    # Move new loads onto roomy nets of the tree
+    set tree [buffer_tree [buffer_root $net]]
+    set left {}
+    foreach iterm $moving {
+      if {[net_loads $net] <= $limit} {
+        break
+      }
+      set roomy {}
+      foreach other $tree {
+        if {$other ne $net && [net_loads $other] < $limit} {
+          lappend roomy $other
+        }
+      }
+      if {[llength $roomy] == 0} {
+        lappend left $iterm
+        continue
+      }
+      $iterm disconnect
+      tap_tree $iterm $roomy $limit
+    }
+    set excess [expr {[net_loads $net] - $limit}]
+    if {$excess <= 0} {
+      touch_net $net
+      puts "Moved new loads of $name within its buffer tree"
+      continue
+    }
+
+    # Buffer the rest with the old loads nearest to them, at most the limit on each buffer
+    set taken {}
+    foreach iterm $moving {
+      if {[$iterm getNet] eq $net} {
+        lappend taken $iterm
+      }
+    }
+    lassign [iterm_center [lindex $taken 0]] x y
+    set old {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [lsearch -exact $taken $iterm] < 0} {
+        lassign [iterm_center $iterm] ox oy
+        lappend old [list [expr {abs($ox - $x) + abs($oy - $y)}] $iterm]
+      }
+    }
+    set loads [net_loads $net]
+    foreach item [lsort -real -index 0 $old] {
+      set count [llength $taken]
+      if {$loads - $count + ($count + $limit - 1) / $limit <= $limit} {
+        break
+      }
+      lappend taken [lindex $item 1]
+    }
+    for {set start 0} {$start < [llength $taken]} {incr start $limit} {
+      set buffer [odb::dbInst_create $block $master [eco_name ${name}_buffer_$start]]
+      set output [odb::dbNet_create $block [eco_net_name ${name}_buffered_$start]]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      foreach iterm [lrange $taken $start [expr {$start + $limit - 1}]] {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      touch_net $output
+      lappend buffers $buffer
+    }
+    touch_net $net
+    puts "Buffered [llength $taken] loads of $name, [net_loads $net] left on it"
+  }
+  return $buffers
+}
+set buffers [relieve_fanout $new_cells $design_max_fanout]
 if {[llength $buffers] > 0} {
   spread_new_cells $buffers
   join_regions

@@ -13,8 +13,40 @@ except = [
   "u_cfg.erase_thr*",
   "u_seq.last_equalized*",
   "u_seq.att_last*",
+  "_29707_",
+  "_29711_",
+  "_29712_",
+  "_29713_",
+  "_29718_",
+  "_29719_",
+  "_29720_",
+  "_29721_",
+  "_29993_",
+  "_47143_",
+  "_47144_",
+  "_47263_",
+  "_47264_",
+  "_47265_",
+  "_47276_",
+  "_47277_",
+  "_47281_",
+  "_47441_",
+  "_47442_",
+  "_47443_",
+  "_47444_",
+  "_47445_",
+  "_47446_",
+  "_47447_",
+  "_47448_",
+  "_48036_",
+  "_48037_",
+  "_48038_",
+  "_48039_",
+  "_48040_",
+  "eco1__29722_",
+  "rebuffer9323",
 ]
-reason = "the burst erasure adds the 8 ERASE_THR registers under the configuration gate and the sequencer's last-burst registers under its own gate, so only these sinks are new to the tree"
+reason = "the burst erasure adds the 8 ERASE_THR registers under the configuration gate and the sequencer's last-burst registers under its own gate, so only these sinks are new to the tree. The listed gates fed the old early trigger, mask set and position-3 uses, and are removed because nothing reads them once their loads move to the patched logic"
 
 [[goal]]
 figure = "cells_added"
