@@ -118,3 +118,34 @@ latency of 699 cycles, and the power check 10.25 mW.
 Two checks are left. The mutant bar of 85% is missed with 25 of 30 mutants caught on
 the changed RTL, which is the bench's to mend, not the layout's. ``runs/signoff.csv``
 has no row for ``pchd-eco1`` until a run with ``--record`` is committed.
+
+Sign-off
+--------
+
+After the mutant check of the first whole run caught 25 of 30 on the patched RTL, the
+surviving mutant that a port can show (``ended[1]`` stuck at 1 where the guard reads
+it, so that blocks in bank half 1 skip the guard) was answered by block 0x7A in the
+patched ``config`` case, which repeats the guarded block 0x76 in the other half. The
+whole run was then repeated with ``--record``:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  frozen       8 of 8 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        5 of 5 items passed
+   SIGNOFF PASS pchd-eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures: setup +0.732 ns (slow, functional) and +2.154 ns (slow, shift), hold
++0.059 ns (fast), 147 cells added, none moved, removed or resized, 287 nets routed
+again, 26 of 30 mutants caught (19 of 20 in control logic), workload power 10.25 mW.
+
+Not met as planned: 8 of the 37 new registers, the configuration data bits 15 to 3
+that the base had dropped, could not join leaves of their own gates, which had 5 free
+slots for 13 flops. Three hang on the packet reader's gate leaves and five on
+free-running ``clk_core`` leaves, each holding its value through a multiplexer on its
+enable. The function is unchanged (proved), and the cost is the clock power of five
+flops.

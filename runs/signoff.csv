@@ -19,3 +19,23 @@ pchd-base,setup_slack_ns,1.15305
 pchd-base,synth_cells,33367
 pchd-base,timed_endpoints,28722
 pchd-base,wire_length_um,2.01908e+06
+pchd-eco1,bench_cycles,19729
+pchd-eco1,bench_decode_cycles,465
+pchd-eco1,bench_decode_latency,699
+pchd-eco1,bench_equalize_cycles,214
+pchd-eco1,bench_idle_end_ns,50812
+pchd-eco1,bench_idle_start_ns,812
+pchd-eco1,bench_input_stall_cycles,0
+pchd-eco1,cell_area_um2,632953
+pchd-eco1,core_area_um2,1.8273e+06
+pchd-eco1,die_area_um2,1.88755e+06
+pchd-eco1,excepted_endpoints,9462
+pchd-eco1,exceptions,26
+pchd-eco1,hold_slack_ns,0.058936
+pchd-eco1,max_delays_ns,7.299
+pchd-eco1,period_ns,7.299
+pchd-eco1,power_mw,10.2498
+pchd-eco1,setup_slack_ns,0.732405
+pchd-eco1,synth_cells,33491
+pchd-eco1,timed_endpoints,28944
+pchd-eco1,wire_length_um,2.07399e+06
