@@ -160,12 +160,21 @@ checks-bad:
 # Sign-off from the RTL: layout to GDS, hand-off views, the project's own checks and the sign-off command
 SIGNOFF_ARGS ?=
 
-signoff: flow layout views
+# The ECOs follow the base, each on the routed database before it, with its equivalence and
+# scan shift on its own netlist. One whole sign-off run goes at a time.
+signoff: signoff-base signoff-eco1 signoff-eco2
+
+signoff-base: flow layout views
 	$(MAKE) checks CHECK_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) checks-bad CHECK_NETLIST=$(FLOW_DIR)/final.v
 	signoff run signoff/pchd.toml -j 8 $(SIGNOFF_ARGS)
 
-.PHONY: signoff
+signoff-eco1 signoff-eco2: signoff-eco%: signoff-base
+	$(MAKE) eco$* eco$*-equiv
+	python3 scripts/scan_shift.py build/eco$*/final.v
+	signoff run signoff/pchd.toml -D variant=eco$* -j 8 --out build/signoff/eco$* $(SIGNOFF_ARGS)
+
+.PHONY: signoff signoff-base signoff-eco1 signoff-eco2
 
 # Functional ECOs, each a script on the routed database before it
 # Each ECO's netlist is synthesized from its patched sources only to give the cells that its
