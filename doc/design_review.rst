@@ -3,7 +3,8 @@ Design review
 
 The architecture plan was reviewed before design work began, from the requirements
 and the plan alone, by working concrete cases through it. A second reading of the plan
-added cases 11 to 14. Each fault below is fixed in :doc:`plan` or :doc:`interface`,
+added cases 11 to 14, and the ECO work found cases 15 to 17 in the plan's provisions
+for the ECOs. Each fault below is fixed in :doc:`plan` or :doc:`interface`,
 and the last column names the bench run (``+test=NAME``), check or flow run that
 shows the fix. Severity is that of the fault in the plan as reviewed.
 
@@ -129,3 +130,28 @@ shows the fix. Severity is that of the fault in the plan as reviewed.
      - A reset ends the record. The receiver drops the partial record and counts the
        next word as a status word.
      - ``core_reset`` (monitor kept running across the reset)
+   * - 15
+     - medium
+     - Both ECOs add threshold registers that load on configuration writes, 24 flops,
+       but the provision kept 25 free sink slots under the configuration and sequencer
+       gates together, and the configuration gate alone had 4.
+     - The configuration gate's own leaves keep 24 free slots, split by copies of the
+       gate, and both gates together at least 25.
+     - ``make clock_tree`` (28 and 52), ECO 1 and ECO 2 sign-off (frozen clock tree)
+   * - 16
+     - medium
+     - The base drops the configuration data bits 15 to 3 and the buffer read bits that
+       carry them, because no base register reads them, so the false-page threshold
+       has no data to load, and their gates have too few free slots.
+     - Not changed in the base, which is frozen. ECO 1 adds the 21 missing registers,
+       8 of them on the packet reader's leaves or free-running leaves with an enable
+       multiplexer.
+     - ECO 1 sign-off (147 cells added, frozen passed)
+   * - 17
+     - medium
+     - Erasing a weak burst at position 3 clears bit 3 of the attempt's mask, which the
+       sequencer used to tell the attempt after position 3, so that attempt would count
+       as early, stay open and show position 2.
+     - The burst-erasure patch adds a flag for the attempt after position 3 in place of
+       mask bit 3.
+     - ECO 2 bench, block 0x79 of ``config``
