@@ -134,7 +134,7 @@
  }
  
  # Noise on channel "c" at which many blocks pass after position 1 with a metric above zero
-@@ -314,6 +315,20 @@
+@@ -314,6 +315,27 @@
      stimulus.block(0x74, Block(5500, tsc=3, sigma=QUIET))
      stimulus.config([(0x00, 0x0001)])
      stimulus.block(0x75, Block(5600, tsc=3, channel="b", sigma=QUIET))
@@ -147,6 +147,13 @@
 +    stimulus.burst(0x78, 1, weak.bursts[1])
 +    stimulus.block(0x78, strong, (2, 3))
 +
++    # The same bursts with ERASE_THR at the weak burst's peak, which is then not weak
++    stimulus.config([(0x03, 36)])
++    stimulus.burst(0x7B, 0, strong.bursts[0])
++    stimulus.burst(0x7B, 1, weak.bursts[1])
++    stimulus.block(0x7B, strong, (2, 3))
++    stimulus.config([(0x03, 0x40)])
++
 +    # Weak burst at position 3 after early attempts over PAGE_THR
 +    strong = Block(5715, tsc=3, sigma=NOISY_PASS_1)
 +    weak = Block(5715, tsc=3, channel="weak", sigma=QUIET)
@@ -155,7 +162,7 @@
      expected = [(0x70, 0x3, 1),
                  (0x71, 0x3, 1),
                  (0x72, 0xF, 1),
-@@ -321,9 +336,11 @@
+@@ -321,9 +343,12 @@
                  (0x76, 0x3, 0), (0x76, 0x7, 0), (0x76, 0xF, 1),
                  (0x7A, 0x3, 0), (0x7A, 0x7, 0), (0x7A, 0xF, 1),
                  (0x77, 0x7, 1),
@@ -165,8 +172,9 @@
 +                (0x74, 0x0, 0),
 +                (0x75, 0x0, 0),
 +                (0x78, 0x5, 1),
++                (0x7B, 0x3, 1),
 +                (0x79, 0x3, 0), (0x79, 0x7, 0), (0x79, 0x7, 1)]
-+    return stimulus, expected, [0x70, 0x71, 0x72, 0x73, 0x76, 0x7A, 0x77, 0x74, 0x75, 0x78, 0x79]
++    return stimulus, expected, [0x70, 0x71, 0x72, 0x73, 0x76, 0x7A, 0x77, 0x74, 0x75, 0x78, 0x7B, 0x79]
  
  
  def case_malformed(depth):
@@ -395,7 +403,7 @@
  endmodule
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -130,7 +130,13 @@
+@@ -130,7 +130,15 @@
         0x76, so its early attempts fail and it passes after position 3. Block 0x7A
         repeats it in the other bank half. Block 0x77,
         with early decoding off, ends at block 0x74 and its final attempt passes with
@@ -404,7 +412,9 @@
 +       blocks 0x74 and 0x75, so their only attempts run after position 3 with no
 +       bursts and fail. With ``ERASE_THR`` at 0x40, block 0x78 has a weak burst at
 +       position 1 from a low-amplitude channel, so no attempt runs after position 1
-+       and it passes after position 2 on positions 0 and 2. Block 0x79 fails its early
++       and it passes after position 2 on positions 0 and 2. Block 0x7B repeats it with
++       ``ERASE_THR`` equal to that burst's peak of 36, so the burst is not weak and the
++       block passes after position 1. Block 0x79 fails its early
 +       attempts on ``PAGE_THR``, and its attempt after a weak burst at position 3
 +       passes on positions 0 to 2.
     * - ``malformed``
