@@ -121,3 +121,26 @@ because each buffer for new loads hung on a net that already had 8.
 The erasure's own net, the equalization's end without a weak burst, cannot serve as a
 point. The block nets with its old patterns also reach register inputs that the change
 leaves alone, so the points lie one or two gates further on.
+
+Sign-off
+--------
+
+The first whole run caught 25 of 30 mutants on the patched RTL. The survivor that a port
+can show, bit 3 of ``ERASE_THR`` inverted, was answered by block 0x7B of the patched
+``config`` case, which sets the threshold to a burst's peak of 36 so that the strict
+compare leaves the burst in use. The whole run was then repeated with ``--record``:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  frozen       8 of 8 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        5 of 5 items passed
+   SIGNOFF PASS pchd-eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures: setup +0.919 ns (slow, functional) and +1.933 ns (slow, shift), hold
++0.059 ns (fast), 144 cells added, 32 removed, none moved or resized, 366 nets routed
+again, 26 of 30 mutants caught (19 of 20 in control logic), workload power 10.26 mW.

@@ -19,3 +19,4 @@ eco1-01,uncommitted,eco,0.732,0.000,0.059,0,0,632953,38918,"false-page guard by 
 eco2-01,uncommitted,eco,-2.522,,0.059,0,0,,39102,"burst erasure by script on build/eco1/final.odb: 184 cells added (11 registers), over the 150 allowed; eqcheck equivalent to the patched RTL; scan shift passes; partial sign-off fails slack, fan-out and cells_added"
 eco2-02,uncommitted,eco,0.919,0.000,0.059,0,,634735,39030,"burst erasure by script on build/eco1/final.odb, patched at 16 points: 144 cells added (11 registers), 0 moved, 32 removed; eqcheck equivalent to the patched RTL; scan shift passes; no router violation, deck checks not run; partial sign-off (logic, layout, timing, project) passed every check but goals, which lacks the bench figures, and record"
 eco1-02,9f0dd0a,signoff,0.732,0.000,0.059,0,0,,38918,"whole sign-off of ECO 1 with --record: SIGNOFF PASS, 30 passed; 147 cells added, 0 moved"
+eco2-03,468fdea,signoff,0.919,0.000,0.059,0,0,,39030,"whole sign-off of ECO 2 with --record: SIGNOFF PASS, 30 passed; 144 cells added, 32 removed, 0 moved"
