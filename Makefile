@@ -164,15 +164,21 @@ SIGNOFF_ARGS ?=
 # scan shift on its own netlist. One whole sign-off run goes at a time.
 signoff: signoff-base signoff-eco1 signoff-eco2
 
+# Idle power is taken last, with the parasitics that the sign-off run extracted.
+POWER_PARASITICS = parasitics/slow_1p08V_125C.spef
+
 signoff-base: flow layout views
-	$(MAKE) checks CHECK_NETLIST=$(FLOW_DIR)/final.v
+	$(MAKE) scan-shift xprop utilization CHECK_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) checks-bad CHECK_NETLIST=$(FLOW_DIR)/final.v
 	signoff run signoff/pchd.toml -j 8 $(SIGNOFF_ARGS)
+	$(MAKE) idle-power CHECK_NETLIST=$(FLOW_DIR)/final.v POWER_SPEF=build/signoff/pchd-base/$(POWER_PARASITICS)
 
 signoff-eco1 signoff-eco2: signoff-eco%: signoff-base
 	$(MAKE) eco$* eco$*-equiv
 	python3 scripts/scan_shift.py build/eco$*/final.v
 	signoff run signoff/pchd.toml -D variant=eco$* -j 8 --out build/signoff/eco$* $(SIGNOFF_ARGS)
+	$(MAKE) idle-power CHECK_NETLIST=build/eco$*/final.v POWER_SPEF=build/signoff/eco$*/$(POWER_PARASITICS) \
+	  POWER_FIGURES=build/checks/idle_power_eco$*.txt
 
 .PHONY: signoff signoff-base signoff-eco1 signoff-eco2
 
