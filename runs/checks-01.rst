@@ -27,7 +27,8 @@ sign-off command it runs the project's own checks on the routed netlist
      - ``rf_ctrl[2]`` register without its reset: unknown samples, fail
    * - Idle standard-cell power against full load, slow corner, SRAMs left out
      - at most 15%
-     - 9.7% (0.753 mW idle, 7.740 mW in the workload)
+     - 10.8% (1.009 mW idle, 9.315 mW in the workload), with parasitics; 9.7% in the
+       clean run, which read none
      - every unit gate held open: over the limit, fail
    * - Starting utilization
      - 46%, within 2 points
@@ -52,5 +53,11 @@ sign-off command it runs the project's own checks on the routed netlist
 
 The power figures come from SAIF recorded by Verilator on the netlist in the bench's
 idle run (812 to 50,812 ns, clock running, no bursts) and workload run (388 to
-144,558 ns), and OpenSTA with the extracted parasitics annotated every pin. In the idle
-run most of the power is in the clock tree up to the unit gates.
+144,558 ns), read by OpenSTA, which annotated every pin. In the clean run the check
+found no parasitics beside the routed netlist and gave 9.7% from pin loads alone. It
+was repeated with the slow-corner extraction of the base sign-off run
+(``runs/signoff-02.rst``), which gives 10.8%, and ``make signoff`` now takes idle power
+that way, after each level's sign-off run. The ECOs, measured the same way on their own
+netlists and extractions, give 11.1% each (1.041 of 9.364 mW for ECO 1, 1.042 of
+9.374 mW for ECO 2). In the idle run most of the power is in the clock tree up to the
+unit gates.

@@ -20,3 +20,4 @@ eco2-01,uncommitted,eco,-2.522,,0.059,0,0,,39102,"burst erasure by script on bui
 eco2-02,uncommitted,eco,0.919,0.000,0.059,0,,634735,39030,"burst erasure by script on build/eco1/final.odb, patched at 16 points: 144 cells added (11 registers), 0 moved, 32 removed; eqcheck equivalent to the patched RTL; scan shift passes; no router violation, deck checks not run; partial sign-off (logic, layout, timing, project) passed every check but goals, which lacks the bench figures, and record"
 eco1-02,9f0dd0a,signoff,0.732,0.000,0.059,0,0,,38918,"whole sign-off of ECO 1 with --record: SIGNOFF PASS, 30 passed; 147 cells added, 0 moved"
 eco2-03,468fdea,signoff,0.919,0.000,0.059,0,0,,39030,"whole sign-off of ECO 2 with --record: SIGNOFF PASS, 30 passed; 144 cells added, 32 removed, 0 moved"
+idle-02,814ec41,checks,,,,,,,,"idle power with each level's sign-off extraction, slow corner: base 10.8%, ECO 1 11.1%, ECO 2 11.1% of full load"
