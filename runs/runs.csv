@@ -15,9 +15,9 @@ signoff-01,a1e172b,signoff,1.155,0.000,0.030,0,0,628098,38549,"whole sign-off ru
 rtl-freeze,a1e172b,freeze,,,,,,,31950,"RTL frozen; die 1675.68 x 1126.44 um, 1887553 um2 at 46% starting utilization"
 checks-01,6f1bc72,checks,,,,,,,,"make signoff from a clean checkout: scan shift 0 mismatches in 8 chains, no unknown control output, idle power 9.7% of load, utilization 45.92%, insertion 1.680 ns, skew 0.326 ns, 28 and 52 free slots; each broken input fails"
 signoff-02,6f1bc72,signoff,1.153,0.000,0.057,0,0,629346,38771,"make signoff from a clean checkout: SIGNOFF PASS, 29 passed; IR 0.024%; mutants 26 of 30"
-eco1-01,uncommitted,eco,0.732,0.000,0.059,0,0,632953,38918,"false-page guard by script on build/flow/final.odb: 147 cells added (37 registers), 0 moved; eqcheck equivalent to the patched RTL; scan shift passes; whole sign-off 29 passed, mutants 25 of 30 and record failed"
-eco2-01,uncommitted,eco,-2.522,,0.059,0,0,,39102,"burst erasure by script on build/eco1/final.odb: 184 cells added (11 registers), over the 150 allowed; eqcheck equivalent to the patched RTL; scan shift passes; partial sign-off fails slack, fan-out and cells_added"
-eco2-02,uncommitted,eco,0.919,0.000,0.059,0,,634735,39030,"burst erasure by script on build/eco1/final.odb, patched at 16 points: 144 cells added (11 registers), 0 moved, 32 removed; eqcheck equivalent to the patched RTL; scan shift passes; no router violation, deck checks not run; partial sign-off (logic, layout, timing, project) passed every check but goals, which lacks the bench figures, and record"
+eco1-01,uncommitted,eco,0.732,0.000,0.059,0,0,632953,38918,"false-page guard by script on build/flow/final.odb: 147 cells added (37 registers), 0 moved; proved equivalent to the patched RTL by the equivalence checker; scan shift passes; whole sign-off 29 passed, mutants 25 of 30 and record failed"
+eco2-01,uncommitted,eco,-2.522,,0.059,0,0,,39102,"burst erasure by script on build/eco1/final.odb: 184 cells added (11 registers), over the 150 allowed; proved equivalent to the patched RTL by the equivalence checker; scan shift passes; partial sign-off fails slack, fan-out and cells_added"
+eco2-02,uncommitted,eco,0.919,0.000,0.059,0,,634735,39030,"burst erasure by script on build/eco1/final.odb, patched at 16 points: 144 cells added (11 registers), 0 moved, 32 removed; proved equivalent to the patched RTL by the equivalence checker; scan shift passes; no router violation, deck checks not run; partial sign-off (logic, layout, timing, project) passed every check but goals, which lacks the bench figures, and record"
 eco1-02,9f0dd0a,signoff,0.732,0.000,0.059,0,0,,38918,"whole sign-off of ECO 1 with --record: SIGNOFF PASS, 30 passed; 147 cells added, 0 moved"
 eco2-03,468fdea,signoff,0.919,0.000,0.059,0,0,,39030,"whole sign-off of ECO 2 with --record: SIGNOFF PASS, 30 passed; 144 cells added, 32 removed, 0 moved"
 idle-02,814ec41,checks,,,,,,,,"idle power with each level's sign-off extraction, slow corner: base 10.8%, ECO 1 11.1%, ECO 2 11.1% of full load"

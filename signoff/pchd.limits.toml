@@ -77,3 +77,8 @@ max = 249
 [[goal]]
 figure = "bench_max_decode_cycles"
 max = 799
+
+[[goal]]
+figure = "die_area_um2"
+min = 1887000
+max = 1888100
