@@ -203,6 +203,31 @@ eco-layout:
 	@grep -E "^(Guard|New cells|Cells added|Antenna faults|Router violations|Extracted|FAIL)" $(FLOW_DIR)/$(ECO).log
 	$(call stage,gds,$(FLOW_DIR)/final.def flow/gds.py,$(GDS_CMD) flow/gds.py)
 
+# List each ECO's new registers with their clock leaves, and fail on one off a gate's leaf
+ECO_BEFORE_eco1 = $(FLOW_DIR)/final.odb
+ECO_BEFORE_eco2 = $(ECO1_DIR)/final.odb
+
+eco1-registers eco2-registers: eco%-registers:
+	ECO_DUMP=build/eco$*/reports/leaves_before.txt ECO_DUMP_LAYOUT=$(ECO_BEFORE_eco$*) \
+	  $(PNR_CMD) -exit scripts/eco_registers.tcl > build/eco$*/reports/leaves_before.log 2>&1
+	ECO_START=build/eco$*/reports/leaves_before.txt ECO_LAYOUT=build/eco$*/final.odb \
+	  ECO_TABLE=build/eco$*/reports/new_registers.rst $(PNR_CMD) -exit scripts/eco_registers.tcl \
+	  > build/eco$*/reports/new_registers.log 2>&1 || { grep -E "^(New|FAIL)" build/eco$*/reports/new_registers.log; exit 1; }
+	@grep -E "^(New|FAIL)" build/eco$*/reports/new_registers.log
+
+# Show that the clock-leaf check fails with a threshold register on a free-running leaf
+eco1-registers-bad: eco1-registers
+	@mkdir -p build/checks
+	ECO_LAYOUT=build/eco1/final.odb BREAK_REGISTER='u_cfg.page_thr\[0\]$$_DFFE_PP1P_' \
+	  BREAK_LEAF=clknet_leaf_24_clk_core BREAK_OUTPUT=build/checks/eco1_free_leaf.odb \
+	  $(PNR_CMD) -exit scripts/break_clock_leaf.tcl > build/checks/eco1_free_leaf.log 2>&1
+	@ECO_START=build/eco1/reports/leaves_before.txt ECO_LAYOUT=build/checks/eco1_free_leaf.odb \
+	  ECO_TABLE=build/checks/eco1_free_leaf.rst $(PNR_CMD) -exit scripts/eco_registers.tcl \
+	  > build/checks/eco1_free_leaf_check.log 2>&1 && { echo "eco1-registers: the broken layout passed"; exit 1; }; \
+	grep "^FAIL" build/checks/eco1_free_leaf_check.log
+
+.PHONY: eco1-registers eco2-registers eco1-registers-bad
+
 # Prove each ECO's routed netlist equal to its patched RTL
 eco1-equiv eco2-equiv: eco%-equiv:
 	$(MAKE) equiv EQ_NETLIST=build/eco$*/final.v SYNTH_RTL="$(sort $(wildcard build/eco$*/src/rtl/*.sv))" \

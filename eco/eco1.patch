@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -195,9 +195,10 @@
+@@ -195,9 +195,10 @@ Configuration registers
       - when a burst's equalization starts
     * - 0x02
       - ``PAGE_THR``
@@ -13,7 +13,7 @@
     * - 0x03
       - ``ERASE_THR``
       - 7:0 erasure threshold
-@@ -231,7 +232,7 @@
+@@ -231,7 +232,7 @@ in which they became ready to send.
       - bursts used, bit ``P`` for position ``P``
     * - 0
       - 19
@@ -22,7 +22,7 @@
     * - 0
       - 18
       - 0
-@@ -255,6 +256,13 @@
+@@ -255,6 +256,13 @@ in which they became ready to send.
  
  The data bits are those of the attempt, whether it passed or not.
  
@@ -36,7 +36,7 @@
  Every block that took at least one burst sends exactly one record, from its passing
  attempt or else from its last attempt. A block that is cut by a clk_core reset sends
  nothing. A record that is being sent when ``core_rst_n`` is asserted ends at once,
-@@ -337,9 +345,10 @@
+@@ -337,9 +345,10 @@ Requests that meet
       - A final attempt of an ended block and an early attempt of the new block
       - The final attempt runs first, because it became due first.
     * - A configuration register
@@ -51,7 +51,7 @@
       - The new tag wins: the bit ends low.
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -237,8 +237,9 @@
+@@ -237,8 +237,9 @@ Traceback
  
  Fire check
     The remainder is accumulated while the traceback runs, lowest power first: bit
@@ -63,7 +63,7 @@
  
  Equalization
  ------------
-@@ -342,6 +343,18 @@
+@@ -342,6 +343,18 @@ Block end
     is taken, which is before that burst's equalization, so it runs ahead of the new
     block's early attempts and delays them by at most one attempt.
  
@@ -82,7 +82,19 @@
  Closing
     A block closes when an attempt passes or when its attempt after position 3 ends.
     A due attempt of a closed block is cancelled. The block gets no further attempt.
-@@ -471,7 +484,7 @@
+@@ -447,7 +460,10 @@ Configuration
+ 
+ The registers are written by configuration packets (:doc:`interface`). A write
+ takes effect when the packet reader applies it, which is after every earlier packet
+-has been taken. Their defaults hold after a clk_core reset.
++has been taken. ``PAGE_THR`` and ``ERASE_THR`` take their word as the packet reader
++reads it from the burst buffer, one cycle ahead of the write stage that sets ``CTRL``
++and ``TSC``, because that stage keeps only the data bits that those two use. Their
++defaults hold after a clk_core reset.
+ 
+ .. list-table::
+    :header-rows: 1
+@@ -471,7 +487,7 @@ has been taken. Their defaults hold after a clk_core reset.
       - ``PAGE_THR``
       - 15:0
       - 0xFFFF
@@ -93,7 +105,7 @@
       - 7:0
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -21,6 +21,9 @@
+@@ -21,6 +21,9 @@ CHANNELS = {
      "strong": ([90 + 20j, 15 - 10j, 0, 0, 0], 0),
  }
  
@@ -103,7 +115,7 @@
  # Noise levels in 8-bit sample units, chosen by trial on channel "a"
  QUIET = 4.0
  NOISY_PASS_2 = 22.0
-@@ -295,6 +298,17 @@
+@@ -295,6 +298,17 @@ def case_config(depth):
      stimulus.config([(0x01, 2)])
      stimulus.block(0x73, second, (1, 2, 3))
  
@@ -121,7 +133,7 @@
      # Bits above the register widths
      stimulus.config([(0x01, 0xFFF3), (0x00, 0xFFFE), (0x03, 0x01AB), (0xFF, 0x0001)])
      stimulus.block(0x74, Block(5500, tsc=3, sigma=QUIET))
-@@ -304,9 +318,12 @@
+@@ -304,9 +318,12 @@ def case_config(depth):
                  (0x71, 0x3, 1),
                  (0x72, 0xF, 1),
                  (0x73, 0x3, 1),
@@ -137,7 +149,7 @@
  def case_malformed(depth):
 --- a/model/pchd_model.py
 +++ b/model/pchd_model.py
-@@ -597,6 +597,12 @@
+@@ -597,6 +597,12 @@ class Chip:
      def attempt(self, block, ended):
          result = decode(self.banks, block.mask, block.half)
          block.attempted.add(block.mask)
@@ -150,7 +162,7 @@
          passed = result["passed"]
          highest = block.mask.bit_length() - 1 if block.mask else 0
          rise = int(passed and not ended)
-@@ -611,9 +617,9 @@
+@@ -611,9 +617,9 @@ class Chip:
          self.decodes.append(result)
          self.attempts.append((block.tag << 8) | (block.mask << 4) | (highest << 2)
                               | (rise << 1) | int(passed))
@@ -164,16 +176,26 @@
              block.closed = True
 --- a/rtl/pchd.sv
 +++ b/rtl/pchd.sv
-@@ -49,6 +49,7 @@
+@@ -49,6 +49,10 @@ module pchd #(
    logic         cfg_wr_en;
    logic [7:0]   cfg_wr_addr;
    logic [15:0]  cfg_wr_data;
 +  logic [15:0]  cfg_page_thr;
++  logic         cfg_take;
++  logic [7:0]   cfg_take_addr;
++  logic [15:0]  cfg_take_data;
    logic         cfg_early;
    logic [2:0]   cfg_tsc;
  
-@@ -218,7 +219,7 @@
-     .cfg_wr_data   (cfg_wr_data)
+@@ -215,10 +219,13 @@ module pchd #(
+     .eq_start      (eq_start),
+     .cfg_wr_en     (cfg_wr_en),
+     .cfg_wr_addr   (cfg_wr_addr),
+-    .cfg_wr_data   (cfg_wr_data)
++    .cfg_wr_data   (cfg_wr_data),
++    .cfg_take      (cfg_take),
++    .cfg_take_addr (cfg_take_addr),
++    .cfg_take_data (cfg_take_data)
    );
  
 -  // The thresholds have no reader until the false-page and erasure changes
@@ -181,8 +203,13 @@
    pchd_cfg u_cfg (
      .clk       (clk_core),
      .rst_n     (rst_n),
-@@ -228,7 +229,7 @@
+@@ -226,9 +233,12 @@ module pchd #(
+     .wr_en     (cfg_wr_en),
+     .wr_addr   (cfg_wr_addr),
      .wr_data   (cfg_wr_data),
++    .take      (cfg_take),
++    .take_addr (cfg_take_addr),
++    .take_data (cfg_take_data),
      .early     (cfg_early),
      .tsc       (cfg_tsc),
 -    .page_thr  (),
@@ -190,7 +217,7 @@
      .erase_thr ()
    );
  
-@@ -429,6 +430,7 @@
+@@ -429,6 +439,7 @@ module pchd #(
      .offer_tag   (offer_tag),
      .offer_drop  (offer_drop),
      .cfg_early   (cfg_early),
@@ -198,7 +225,7 @@
      .eq_start    (eq_start),
      .eq_pos      (eq_pos),
      .eq_half     (eq_half),
-@@ -441,6 +443,7 @@
+@@ -441,6 +452,7 @@ module pchd #(
      .tb_start    (tb_start),
      .tb_done     (tb_done),
      .tb_pass     (tb_pass),
@@ -206,9 +233,87 @@
      .res_sending (res_sending),
      .rec_load    (rec_load),
      .rec_send    (rec_send),
+--- a/rtl/pchd_cfg.sv
++++ b/rtl/pchd_cfg.sv
+@@ -6,6 +6,9 @@ module pchd_cfg (
+   input  logic        wr_en,
+   input  logic [7:0]  wr_addr,
+   input  logic [15:0] wr_data,
++  input  logic        take,
++  input  logic [7:0]  take_addr,
++  input  logic [15:0] take_data,
+   output logic        early,
+   output logic [2:0]  tsc,
+   output logic [15:0] page_thr,
+@@ -19,10 +22,10 @@ module pchd_cfg (
+ 
+   logic gclk;
+ 
+-  // Open the shared gate on any write
++  // Open the shared gate on any write, and on any word read for one
+   pchd_icg u_icg (
+     .clk     (clk),
+-    .en      (wr_en),
++    .en      (wr_en | take),
+     .scan_en (scan_en),
+     .gclk    (gclk)
+   );
+@@ -43,19 +46,22 @@ module pchd_cfg (
+     end
+   end
+ 
++  // Load the thresholds from the word as it is read
++  // The write stage keeps only the data bits that CTRL and TSC use, so the thresholds take
++  // the word a cycle before its write.
+   always_ff @(posedge gclk or negedge rst_n) begin
+     if (!rst_n) begin
+       page_thr <= 16'hFFFF;
+-    end else if (wr_en && wr_addr == ADDR_PAGE_THR) begin
+-      page_thr <= wr_data;
++    end else if (take && take_addr == ADDR_PAGE_THR) begin
++      page_thr <= take_data;
+     end
+   end
+ 
+   always_ff @(posedge gclk or negedge rst_n) begin
+     if (!rst_n) begin
+       erase_thr <= 8'd0;
+-    end else if (wr_en && wr_addr == ADDR_ERASE_THR) begin
+-      erase_thr <= wr_data[7:0];
++    end else if (take && take_addr == ADDR_ERASE_THR) begin
++      erase_thr <= take_data[7:0];
+     end
+   end
+ 
+--- a/rtl/pchd_pkt_rd.sv
++++ b/rtl/pchd_pkt_rd.sv
+@@ -24,7 +24,10 @@ module pchd_pkt_rd (
+   input  logic        eq_start,
+   output logic        cfg_wr_en,
+   output logic [7:0]  cfg_wr_addr,
+-  output logic [15:0] cfg_wr_data
++  output logic [15:0] cfg_wr_data,
++  output logic        cfg_take,
++  output logic [7:0]  cfg_take_addr,
++  output logic [15:0] cfg_take_data
+ );
+ 
+   localparam logic [3:0] KIND_BURST  = 4'd1;
+@@ -218,6 +221,11 @@ module pchd_pkt_rd (
+     end
+   end
+ 
++  // Offer each configuration word as it is read, a cycle ahead of its write
++  assign cfg_take      = ~fe_clear & (state == CONFIG) & data_valid[1];
++  assign cfg_take_addr = rd_data[31:24];
++  assign cfg_take_data = rd_data[15:0];
++
+   // Apply configuration writes, one a cycle
+   always_ff @(posedge gclk or negedge rst_n) begin
+     if (!rst_n) begin
 --- a/rtl/pchd_seq.sv
 +++ b/rtl/pchd_seq.sv
-@@ -9,6 +9,7 @@
+@@ -9,6 +9,7 @@ module pchd_seq (
    input  logic [7:0]  offer_tag,
    output logic        offer_drop,
    input  logic        cfg_early,
@@ -216,7 +321,7 @@
    output logic        eq_start,
    output logic [1:0]  eq_pos,
    output logic        eq_half,
-@@ -21,6 +22,7 @@
+@@ -21,6 +22,7 @@ module pchd_seq (
    output logic        tb_start,
    input  logic        tb_done,
    input  logic        tb_pass,
@@ -224,7 +329,7 @@
    input  logic        res_sending,
    output logic        rec_load,
    output logic        rec_send,
-@@ -74,6 +76,8 @@
+@@ -74,6 +76,8 @@ module pchd_seq (
    logic             att_active;
    logic             att_end;
    logic             passed;
@@ -233,7 +338,7 @@
    logic             closing;
    logic             eq_end;
    logic             offer_new;
-@@ -116,8 +120,12 @@
+@@ -116,8 +120,12 @@ module pchd_seq (
    assign att_active = (att_phase != ATT_IDLE);
    assign att_end    = (att_phase == ATT_TB) & tb_done;
  
@@ -250,7 +355,7 @@
    // Register the packet reader's offer
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -126,6 +126,11 @@
+@@ -126,6 +126,11 @@ tag.
         ``TSC`` in one packet (0x71), early decoding switched off for block 0x72 and
         on again between its bursts, a training sequence change between the bursts of
         block 0x73, and writes with bits above the register widths (0x74 and 0x75).

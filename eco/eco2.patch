@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -201,9 +201,10 @@
+@@ -201,9 +201,10 @@ Configuration registers
       - when an attempt ends
     * - 0x03
       - ``ERASE_THR``
@@ -13,7 +13,7 @@
  
  Writes take effect in packet order: a burst that arrives after a configuration packet
  is processed with the new values, and one that arrived before it with the old. A
-@@ -238,7 +239,8 @@
+@@ -238,7 +239,8 @@ in which they became ready to send.
       - 0
     * - 0
       - 17:10
@@ -23,7 +23,7 @@
     * - 0
       - 9:0
       - the attempt's cycle count, at most 1,023
-@@ -263,6 +265,12 @@
+@@ -263,6 +265,12 @@ before a burst with another tag has been taken. The attempt after position 3, an
  attempt that ends after its block has ended, pass on the Fire check alone. Only a
  passing attempt closes the block and raises ``rf_ctrl[0]``.
  
@@ -36,7 +36,7 @@
  Every block that took at least one burst sends exactly one record, from its passing
  attempt or else from its last attempt. A block that is cut by a clk_core reset sends
  nothing. A record that is being sent when ``core_rst_n`` is asserted ends at once,
-@@ -285,8 +293,8 @@
+@@ -285,8 +293,8 @@ Radio control
     * - 1
       - Pulses high for one cycle when an attempt ends, passed or failed.
     * - 3:2
@@ -47,7 +47,7 @@
  
  Timing seen at the ports
  ------------------------
-@@ -348,7 +356,8 @@
+@@ -348,7 +356,8 @@ Requests that meet
       - A write and a burst, block or attempt that reads it
       - The value at the moment of reading is used, as given in the table above. A
         write to ``CTRL`` or ``TSC`` never changes an equalization or a block already
@@ -59,7 +59,7 @@
       - The new tag wins: the bit ends low.
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -321,14 +321,24 @@
+@@ -321,14 +321,24 @@ Bursts that are dropped
     taken burst that is still waiting for the equalizer is dropped when its block
     closes.
  
@@ -89,7 +89,7 @@
  
     The set of bursts is read when the attempt starts its forward pass, which gives the
     replacement without a queue. Of two due attempts, the one of the older block always
-@@ -388,15 +398,16 @@
+@@ -388,15 +398,16 @@ Cycle counts
     traceback. Both counts saturate at the largest value of their field.
  
  Radio control
@@ -115,7 +115,7 @@
  
  Latency
  -------
-@@ -489,7 +500,7 @@
+@@ -492,7 +503,7 @@ defaults hold after a clk_core reset.
       - ``ERASE_THR``
       - 7:0
       - 0
@@ -126,7 +126,7 @@
  
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -19,6 +19,7 @@
+@@ -19,6 +19,7 @@ CHANNELS = {
      "b": ([20 - 45j, 35 + 10j, 10j, -12 + 6j, 5 - 5j], 1),
      "c": ([-40 + 30j, -10 - 25j, 15, 6 + 6j, -3j], -1),
      "strong": ([90 + 20j, 15 - 10j, 0, 0, 0], 0),
@@ -134,7 +134,7 @@
  }
  
  # Noise on channel "c" at which many blocks pass after position 1 with a metric above zero
-@@ -314,6 +315,27 @@
+@@ -314,6 +315,27 @@ def case_config(depth):
      stimulus.block(0x74, Block(5500, tsc=3, sigma=QUIET))
      stimulus.config([(0x00, 0x0001)])
      stimulus.block(0x75, Block(5600, tsc=3, channel="b", sigma=QUIET))
@@ -162,7 +162,7 @@
      expected = [(0x70, 0x3, 1),
                  (0x71, 0x3, 1),
                  (0x72, 0xF, 1),
-@@ -321,9 +343,12 @@
+@@ -321,9 +343,12 @@ def case_config(depth):
                  (0x76, 0x3, 0), (0x76, 0x7, 0), (0x76, 0xF, 1),
                  (0x7A, 0x3, 0), (0x7A, 0x7, 0), (0x7A, 0xF, 1),
                  (0x77, 0x7, 1),
@@ -180,7 +180,7 @@
  def case_malformed(depth):
 --- a/model/pchd_model.py
 +++ b/model/pchd_model.py
-@@ -575,13 +575,20 @@
+@@ -575,13 +575,20 @@ class Chip:
          block.highest = position
          result = equalize(samples, self.config["tsc"], self.depth)
          write_bank(self.banks, position, block.half, result["soft"])
@@ -205,7 +205,7 @@
              self.attempt(block, ended=False)
  
      def end_block(self):
-@@ -594,17 +601,20 @@
+@@ -594,17 +601,20 @@ class Chip:
              self.send(block.held)
          block.closed = True
  
@@ -229,7 +229,7 @@
          rise = int(passed and not ended)
  
          peaks = 0
-@@ -621,7 +631,7 @@
+@@ -621,7 +631,7 @@ class Chip:
                    (block.tag, block.mask, result["metric"], "pass" if passed else "fail",
                     " (final)" if ended else "", " (metric not under PAGE_THR)" if guarded else ""))
  
@@ -240,23 +240,23 @@
              self.send(record)
 --- a/rtl/pchd.sv
 +++ b/rtl/pchd.sv
-@@ -50,6 +50,7 @@
+@@ -50,6 +50,7 @@ module pchd #(
    logic [7:0]   cfg_wr_addr;
    logic [15:0]  cfg_wr_data;
    logic [15:0]  cfg_page_thr;
 +  logic [7:0]   cfg_erase_thr;
-   logic         cfg_early;
-   logic [2:0]   cfg_tsc;
- 
-@@ -219,7 +220,6 @@
-     .cfg_wr_data   (cfg_wr_data)
+   logic         cfg_take;
+   logic [7:0]   cfg_take_addr;
+   logic [15:0]  cfg_take_data;
+@@ -225,7 +226,6 @@ module pchd #(
+     .cfg_take_data (cfg_take_data)
    );
  
 -  // The erasure threshold has no reader until the burst-erasure change
    pchd_cfg u_cfg (
      .clk       (clk_core),
      .rst_n     (rst_n),
-@@ -230,7 +230,7 @@
+@@ -239,7 +239,7 @@ module pchd #(
      .early     (cfg_early),
      .tsc       (cfg_tsc),
      .page_thr  (cfg_page_thr),
@@ -265,7 +265,7 @@
    );
  
    // Equalizer
-@@ -431,6 +431,7 @@
+@@ -440,6 +440,7 @@ module pchd #(
      .offer_drop  (offer_drop),
      .cfg_early   (cfg_early),
      .cfg_page_thr (cfg_page_thr),
@@ -275,7 +275,7 @@
      .eq_half     (eq_half),
 --- a/rtl/pchd_seq.sv
 +++ b/rtl/pchd_seq.sv
-@@ -10,6 +10,7 @@
+@@ -10,6 +10,7 @@ module pchd_seq (
    output logic        offer_drop,
    input  logic        cfg_early,
    input  logic [15:0] cfg_page_thr,
@@ -283,7 +283,7 @@
    output logic        eq_start,
    output logic [1:0]  eq_pos,
    output logic        eq_half,
-@@ -55,6 +56,7 @@
+@@ -55,6 +56,7 @@ module pchd_seq (
    logic [1:0]       attempted;
    logic [1:0]       closed;
    logic [1:0]       ended;
@@ -291,7 +291,7 @@
    logic [1:0]       due;
    logic [1:0][3:0][7:0] peak;
    logic [1:0][7:0]  eq_max;
-@@ -69,6 +71,7 @@
+@@ -69,6 +71,7 @@ module pchd_seq (
    phase_t           att_phase;
    logic             att_slot;
    logic [3:0]       att_mask;
@@ -299,7 +299,7 @@
    logic [9:0]       att_count;
    logic [7:0]       att_eq_max;
  
-@@ -80,6 +83,7 @@
+@@ -80,6 +83,7 @@ module pchd_seq (
    logic             page_ok;
    logic             closing;
    logic             eq_end;
@@ -307,7 +307,7 @@
    logic             offer_new;
    logic             offer_seen;
    logic [1:0]       offer_seen_pos;
-@@ -121,12 +125,13 @@
+@@ -121,12 +125,13 @@ module pchd_seq (
    assign att_end    = (att_phase == ATT_TB) & tb_done;
  
    // Guard an early pass with the terminated-path metric
@@ -324,7 +324,7 @@
  
    // Register the packet reader's offer
    // The packet reader sits at the west edge and the sequencer in the east, so the offer crosses
-@@ -173,8 +178,9 @@
+@@ -173,8 +178,9 @@ module pchd_seq (
    assign eq_end   = eq_busy & eq_done & ~fe_clear;
    assign eq_total = (eq_count == 8'hFF) ? 8'hFF : eq_count + 8'd1;
  
@@ -336,7 +336,7 @@
    assign trigger       = early_trigger | (eq_pos == 2'd3);
  
    // End the current block when a new one starts
-@@ -208,6 +214,7 @@
+@@ -208,6 +214,7 @@ module pchd_seq (
        closed    <= '0;
        ended     <= '0;
        due       <= '0;
@@ -344,7 +344,7 @@
      end else begin
        due <= (due | due_set) & ~due_clear;
        if (take_new) begin
-@@ -221,6 +228,7 @@
+@@ -221,6 +228,7 @@ module pchd_seq (
          attempted[new_slot] <= 1'b0;
          closed[new_slot]    <= 1'b0;
          ended[new_slot]     <= 1'b0;
@@ -352,7 +352,7 @@
          if (cur_valid) begin
            ended[cur_slot] <= 1'b1;
          end
-@@ -229,9 +237,12 @@
+@@ -229,9 +237,12 @@ module pchd_seq (
          taken[cur_slot][offer_seen_pos] <= 1'b1;
        end
        // Set the burst's use bit in the received mask
@@ -366,7 +366,7 @@
        if (att_go) begin
          attempted[pick] <= 1'b1;
          last_mask[pick] <= used[pick];
-@@ -243,8 +254,8 @@
+@@ -243,8 +254,8 @@ module pchd_seq (
    end
  
    // Keep each burst's peak and the block's longest equalization
@@ -377,7 +377,7 @@
    always_ff @(posedge gclk or negedge rst_n) begin
      if (!rst_n) begin
        peak   <= '0;
-@@ -300,6 +311,7 @@
+@@ -300,6 +311,7 @@ module pchd_seq (
        att_phase  <= ATT_IDLE;
        att_slot   <= 1'b0;
        att_mask   <= '0;
@@ -385,7 +385,7 @@
        att_count  <= '0;
        att_eq_max <= '0;
        rd_start   <= 1'b0;
-@@ -313,6 +325,7 @@
+@@ -313,6 +325,7 @@ module pchd_seq (
              att_phase  <= ATT_FWD;
              att_slot   <= pick;
              att_mask   <= used[pick];
@@ -393,7 +393,7 @@
              att_count  <= '0;
              att_eq_max <= eq_max[pick];
            end
-@@ -377,6 +390,6 @@
+@@ -377,6 +390,6 @@ module pchd_seq (
    end
  
    assign rec_status = {tag[att_slot], att_mask, passed, 1'b0, att_eq_max, att_count};
@@ -403,7 +403,7 @@
  endmodule
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -130,7 +130,15 @@
+@@ -130,7 +130,15 @@ tag.
         0x76, so its early attempts fail and it passes after position 3. Block 0x7A
         repeats it in the other bank half. Block 0x77,
         with early decoding off, ends at block 0x74 and its final attempt passes with

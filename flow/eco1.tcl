@@ -56,6 +56,21 @@ if {$guard_output eq "Y"} {
 set pass_inst [$block findInst $pass_register]
 set moved [move_loads [[$pass_inst findITerm Q] getNet] $passed_net $pass_inst]
 puts "Pass loads moved to the guard: $moved"
+
+# Open the configuration gate on every word read for it
+# The thresholds load from the word as it is read, a cycle before the write that opens the
+# gate in the base, so the gate takes the ECO netlist's wider enable.
+set config_gate [$block findInst {u_cfg.u_icg.u_cell}]
+set gate_pin [$config_gate findITerm GATE]
+set old_enable [$gate_pin getNet]
+set enable_net [eco_net [dict get $eco_pins(u_cfg.u_icg.u_cell) GATE]]
+if {$enable_net ne $old_enable} {
+  $gate_pin disconnect
+  $gate_pin connect $enable_net
+  touch_net $old_enable
+  touch_net $enable_net
+}
+puts "Configuration gate enable: [$old_enable getName] -> [$enable_net getName]"
 puts "New cells: [llength $new_cells], of them registers: [llength $new_registers]"
 
 # Place the new cells beside their loads, all others locked

@@ -48,7 +48,24 @@ foreach endpoint $changed {
     block_word [$iterm getNet]
   }
 }
-puts "Block nets indexed: [array size word_nets]"
+
+# Index the logic ahead of the old registers of each new register's unit too
+# A new register's load logic shares the read word and its address decode with its
+# neighbours, and a block net with the same patterns saves copying those gates.
+set new_units [dict create]
+foreach inst [array names eco_master] {
+  if {[dict exists $eco_pins($inst) Q] && [is_state_master $eco_master($inst)] && [$block findInst $inst] eq "NULL"} {
+    dict set new_units [lindex [split $inst .] 0] 1
+  }
+}
+foreach inst [$block getInsts] {
+  set unit [lindex [split [$inst getName] .] 0]
+  if {[dict exists $new_units $unit] && [[$inst getMaster] isSequential] && [$inst findITerm D] ne "NULL"
+      && [[$inst findITerm D] getNet] ne "NULL"} {
+    block_word [[$inst findITerm D] getNet]
+  }
+}
+puts "Block nets indexed: [array size word_nets], with the units [dict keys $new_units]"
 
 # Give an ECO net's patterns as the old design would have them
 # With ERASE_THR at 0 no burst is weak, and the attempt after position 3 is the one whose
@@ -361,6 +378,230 @@ foreach inst $new_registers {
   touch_net $d_net
   incr merged
 }
+
+# Load the other new registers through one multiplexer where their hold logic allows
+# Synthesis also holds a register by an OR-AND-invert gate on its inverted output and a NAND
+# of the enable and the data. The gates between the D pin and its few leaf nets are solved
+# by truth table, and replaced when they equal a multiplexer of the enable, the data and Q.
+proc hold_cone {inst cells} {
+  set d_net [[$inst findITerm D] getNet]
+  set cone {}
+  set pending [list $d_net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set gate [$driver getInst]
+    if {[lsearch -exact $cells $gate] < 0 || [[$gate getMaster] isSequential] || [lsearch -exact $cone $gate] >= 0} {
+      continue
+    }
+    if {$net ne $d_net && [net_loads $net] != 1} {
+      continue
+    }
+    if {[llength $cone] >= 4} {
+      return ""
+    }
+    lappend cone $gate
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend pending [$iterm getNet]
+      }
+    }
+  }
+  return $cone
+}
+
+proc cone_word {net cone leaves} {
+  set driver [net_driver $net]
+  if {[dict exists $leaves [$net getName]] || $driver eq "" || [lsearch -exact $cone [$driver getInst]] < 0} {
+    return [dict get $leaves [$net getName]]
+  }
+  set gate [$driver getInst]
+  set values {}
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend values [[$iterm getMTerm] getName] [cone_word [$iterm getNet] $cone $leaves]
+    }
+  }
+  return [cell_word [[$gate getMaster] getName] [[$driver getMTerm] getName] $values]
+}
+
+# List the cone's gates that some nets need
+proc cone_support {nets cone} {
+  set needed {}
+  set pending $nets
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set gate [$driver getInst]
+    if {[lsearch -exact $cone $gate] < 0 || [lsearch -exact $needed $gate] >= 0} {
+      continue
+    }
+    lappend needed $gate
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend pending [$iterm getNet]
+      }
+    }
+  }
+  return $needed
+}
+
+set solved 0
+foreach inst $new_registers {
+  set d_net [[$inst findITerm D] getNet]
+  set driver [net_driver $d_net]
+  if {$driver eq "" || [[[$driver getInst] getMaster] getName] eq "sg13g2_mux2_1"} {
+    continue
+  }
+  set cone [hold_cone $inst $new_cells]
+  if {$cone eq ""} {
+    puts "Hold logic of [$inst getName] kept: over 4 gates"
+    continue
+  }
+
+  # List the cone's leaf nets, with Q or its complement among them
+  set names {}
+  foreach gate $cone {
+    foreach iterm [$gate getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && ([net_driver $net] eq "" || [lsearch -exact $cone [[net_driver $net] getInst]] < 0)} {
+        dict set names [$net getName] $net
+      }
+    }
+  }
+
+  # Take a leaf that an inverter drives from another leaf as that leaf's complement
+  set complements [dict create]
+  dict for {name net} $names {
+    set driver [net_driver $net]
+    if {$driver ne "" && [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
+      set source [[[$driver getInst] findITerm A] getNet]
+      if {$source ne "NULL" && [dict exists $names [$source getName]]} {
+        dict set complements $name [$source getName]
+      }
+    }
+  }
+  set count [expr {[dict size $names] - [dict size $complements]}]
+  if {$count < 3 || $count > 6} {
+    puts "Hold logic of [$inst getName] kept: [llength $cone] gates, $count leaves"
+    continue
+  }
+  set q_net [[$inst findITerm Q] getNet]
+  set q_bar_net [expr {[$inst findITerm Q_N] eq "NULL" ? "NULL" : [[$inst findITerm Q_N] getNet]}]
+
+  # Give each leaf the truth-table column of one variable
+  set width [expr {1 << $count}]
+  set mask [expr {(1 << $width) - 1}]
+  set leaves [dict create]
+  set index 0
+  dict for {name net} $names {
+    if {[dict exists $complements $name]} {
+      continue
+    }
+    set word 0
+    for {set row 0} {$row < $width} {incr row} {
+      if {($row >> $index) & 1} {
+        set word [expr {$word | (1 << $row)}]
+      }
+    }
+    dict set leaves $name $word
+    incr index
+  }
+  dict for {name source} $complements {
+    dict set leaves $name [expr {~[dict get $leaves $source] & $mask}]
+  }
+  set result [expr {[cone_word $d_net $cone $leaves] & $mask}]
+  set q_word ""
+  if {$q_net ne "NULL" && [dict exists $leaves [$q_net getName]]} {
+    set q_word [dict get $leaves [$q_net getName]]
+  } elseif {$q_bar_net ne "NULL" && [dict exists $leaves [$q_bar_net getName]]} {
+    set q_word [expr {~[dict get $leaves [$q_bar_net getName]] & $mask}]
+  }
+  if {$q_word eq ""} {
+    puts "Hold logic of [$inst getName] kept: Q is no leaf of its [llength $cone] gates"
+    continue
+  }
+
+  # Look for an enable and a data net that make the cone a multiplexer
+  # Either may be a leaf or a net inside the cone. The gates that they need stay, and the
+  # choice that removes the most gates is taken.
+  set candidates $names
+  foreach gate $cone {
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $d_net} {
+        dict set candidates [[$iterm getNet] getName] [$iterm getNet]
+      }
+    }
+  }
+  set words [dict create]
+  dict for {name net} $candidates {
+    dict set words $name [expr {[cone_word $net $cone $leaves] & $mask}]
+  }
+  set form ""
+  set kept {}
+  dict for {enable enable_word} $words {
+    dict for {data data_word} $words {
+      if {$enable eq $data || ((($enable_word & $data_word) | (~$enable_word & $q_word)) & $mask) != $result} {
+        continue
+      }
+      set needed [cone_support [list [dict get $candidates $enable] [dict get $candidates $data]] $cone]
+      if {$form eq "" || [llength $needed] < [llength $kept]} {
+        set form [list [dict get $candidates $enable] [dict get $candidates $data]]
+        set kept $needed
+      }
+    }
+  }
+  if {$form eq "" || [llength $cone] - [llength $kept] < 2} {
+    puts "Hold logic of [$inst getName] kept: no multiplexer of its [llength $cone] gates"
+    continue
+  }
+  foreach gate $kept {
+    set index [lsearch -exact $cone $gate]
+    set cone [lreplace $cone $index $index]
+  }
+
+  # Replace the cone by the multiplexer
+  lassign $form enable_net data_net
+  if {$q_net eq "NULL"} {
+    set q_net [output_net $inst Q]
+  }
+  foreach gate $cone {
+    foreach iterm [$gate getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      $iterm disconnect
+      if {$net ne $d_net && [[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        dict unset touched_nets [$net getName]
+        odb::dbNet_destroy $net
+      } elseif {$net ne $d_net} {
+        touch_net $net
+      }
+    }
+    set index [lsearch -exact $new_cells $gate]
+    set new_cells [lreplace $new_cells $index $index]
+    odb::dbInst_destroy $gate
+  }
+  set mux [odb::dbInst_create $block $mux_master [eco_name [$inst getName]_load]]
+  [$mux findITerm A0] connect $q_net
+  [$mux findITerm A1] connect $data_net
+  [$mux findITerm S] connect $enable_net
+  [$mux findITerm X] connect $d_net
+  lappend new_cells $mux
+  touch_net $q_net
+  touch_net $d_net
+  incr solved
+}
+puts "Registers loaded through a multiplexer by truth table: $solved"
 
 # Drop the enable inverters that no gate reads now
 foreach inst $new_cells {

@@ -11,11 +11,10 @@ keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopVia1"]
 except = [
   "u_cfg.page_thr*",
-  "u_pkt_rd.cfg_wr_data*",
   "u_bbuf0.rd_data*",
   "u_bbuf1.rd_data*",
 ]
-reason = "the false-page guard adds the 16 PAGE_THR registers and the configuration data and burst-buffer capture registers that they load from, which the base design had dropped as unread; each joins a free leaf of its clock gate, so only these sinks are new to the tree"
+reason = "the false-page guard adds the 16 PAGE_THR registers and the burst-buffer capture bits 7 to 4 that they load from, which the base design had dropped as unread; each joins a free leaf of its clock gate, so only these sinks are new to the tree"
 
 [[goal]]
 figure = "cells_added"

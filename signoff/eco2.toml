@@ -13,14 +13,9 @@ except = [
   "u_cfg.erase_thr*",
   "u_seq.last_equalized*",
   "u_seq.att_last*",
-  "_29707_",
-  "_29711_",
-  "_29712_",
-  "_29713_",
+  # Gates that the burst-erasure script removes, as its reports/removed_cells.txt lists them
   "_29718_",
   "_29719_",
-  "_29720_",
-  "_29721_",
   "_29993_",
   "_47143_",
   "_47144_",
@@ -43,7 +38,7 @@ except = [
   "_48038_",
   "_48039_",
   "_48040_",
-  "eco1__29722_",
+  "eco1__29924_",
   "rebuffer9323",
 ]
 reason = "the burst erasure adds the 8 ERASE_THR registers under the configuration gate and the sequencer's last-burst registers under its own gate, so only these sinks are new to the tree. The listed gates fed the old early trigger, mask set and position-3 uses, and are removed because nothing reads them once their loads move to the patched logic"
