@@ -10,6 +10,10 @@ PNR_CMD ?= laypnr
 SIM_CMD ?= poppy
 EQ_CMD ?= eqcheck
 
+# Compiled simulation with Verilator's options, for the bench, scan shift and activity
+SIM_VERILATE ?= $(SIM_CMD) verilate
+export SIM_VERILATE
+
 # Slow corner views
 KIT_LIBS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_LIBS = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
