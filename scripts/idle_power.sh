@@ -30,13 +30,13 @@ sh scripts/cell_models.sh || fail "no cell models"
 
 # Build the testbench on the netlist, with activity recording in the wrapper
 sources="tests/power/pchd_power_top.sv tb/pchd_tb.sv tests/scan/sg13g2_slgcp_1.sv build/cells/sg13g2_stdcell.v $netlist"
-digest=$(cat $sources | sha256sum | cut -c1-12)
+digest=$( (cat $sources; echo "${SIM_VERILATE:-verilator}") | sha256sum | cut -c1-12)
 build=build/power/$(basename "$netlist" .v)_$digest
 binary=$build/obj/pchd_power
 mkdir -p "$build"
 if [ ! -x "$binary" ]; then
   echo "idle_power: building the bench on $netlist in $build"
-  verilator --binary --timing -j 4 --top-module pchd_power_top --timescale 1ns/1ps \
+  ${SIM_VERILATE:-verilator} --binary --timing -j 4 --top-module pchd_power_top --timescale 1ns/1ps \
     -Wno-fatal -Wno-lint -Wno-style --trace-saif --trace-underscore \
     --x-initial unique --x-assign unique -Mdir "$build/obj" -o pchd_power $sources \
     "$sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \

@@ -169,16 +169,17 @@ def main():
 
     # Build the bench, unless these sources were built before
     sources = [Path("tests/scan/pchd_scan_tb.sv"), Path("tests/scan/sg13g2_slgcp_1.sv"), cell_models, netlist_path]
-    digest = hashlib.sha256(b"".join(path.read_bytes() for path in sources)).hexdigest()[:12]
+    simulator = os.environ.get("SIM_VERILATE", "verilator").split()
+    digest = hashlib.sha256(b"".join(path.read_bytes() for path in sources) + " ".join(simulator).encode()).hexdigest()[:12]
     work = Path("build/scan") / f"{netlist_path.stem}_{digest}"
     binary = work / "obj" / "pchd_scan_tb"
     if not binary.is_file():
         print(f"scan_shift: building in {work}")
         work.mkdir(parents=True, exist_ok=True)
-        command = ["verilator", "--binary", "--timing", "-j", "4", "--top-module", "pchd_scan_tb",
-                   "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-                   "--x-initial", "unique", "--x-assign", "unique",
-                   "-Mdir", str(work / "obj"), "-o", "pchd_scan_tb"] + [str(path) for path in sources + SRAM_MODELS]
+        command = simulator + ["--binary", "--timing", "-j", "4", "--top-module", "pchd_scan_tb",
+                               "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                               "--x-initial", "unique", "--x-assign", "unique",
+                               "-Mdir", str(work / "obj"), "-o", "pchd_scan_tb"] + [str(path) for path in sources + SRAM_MODELS]
         if run(command, work / "build.log") != 0:
             tail(work / "build.log")
             return verdict(args.figures, figures, faults + ["the bench does not build on this netlist"])

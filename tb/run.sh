@@ -10,8 +10,8 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$build"
 
 # Build the bench with the RTL and the kit's memory and cell models
-echo "run.sh: building in $build"
-verilator --binary --timing -j 4 --top-module pchd_tb --timescale 1ns/1ps \
+echo "run.sh: building in $build with ${SIM_VERILATE:-verilator}"
+${SIM_VERILATE:-verilator} --binary --timing -j 4 --top-module pchd_tb --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Mdir "$build/obj" -o pchd_tb \
   tb/pchd_tb.sv rtl/*.sv \
   "$sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v" \
