@@ -73,22 +73,80 @@ gds: route
 	$(call stage,gds,$(FLOW_DIR)/final.def flow/gds.py,$(GDS_CMD) flow/gds.py)
 
 layout_picture: route
-	$(call stage,layout_picture,$(FLOW_DIR)/final.def flow/layout_picture.tcl $(FLOW_SHARED),$(PICTURE_CMD) -threads $(THREADS) -exit flow/layout_picture.tcl)
+	$(call stage,layout_picture,$(FLOW_DIR)/final.def flow/layout_picture.tcl flow/layout_picture.py $(FLOW_SHARED),$(PICTURE_CMD) -threads $(THREADS) -exit flow/layout_picture.tcl)
 
 layout: gds clock_tree layout_picture
 
-# Write the hand-off views, one timing corner a session
-VIEWS = $(FLOW_DIR)/views
+# Write the hand-off views of one level from its routed database as it stands
+# LEVEL is base, eco1 or eco2, whose database make layout, eco1 or eco2 builds. Each corner gets
+# one session for its constraints and one for its Liberty view.
+LEVEL ?= base
+VIEW_DIR = build/views/$(LEVEL)
+VIEW_SOURCE = $(if $(filter base,$(LEVEL)),$(FLOW_DIR),build/$(LEVEL))
+VIEW_CORNERS = slow typ fast
+VIEW_ENV = VIEW_LEVEL=$(LEVEL) VIEW_LAYOUT=$(VIEW_SOURCE)/final.odb
+VIEW_SHARED = $(VIEW_SOURCE)/final.odb flow/views_corner.tcl $(FLOW_SHARED)
 
-views: gds
-	$(call stage,views_slow,$(FLOW_DIR)/final.odb $(SDC) flow/views.tcl $(FLOW_SHARED),VIEW_CORNER=slow $(LAYOUT) flow/views.tcl)
-	$(call stage,views_typ,$(VIEWS)/pchd.spef $(SDC) flow/views.tcl $(FLOW_SHARED),VIEW_CORNER=typ $(LAYOUT) flow/views.tcl)
-	$(call stage,views_fast,$(VIEWS)/pchd.spef $(SDC) flow/views.tcl $(FLOW_SHARED),VIEW_CORNER=fast $(LAYOUT) flow/views.tcl)
-	cp $(FLOW_DIR)/final.gds $(VIEWS)/pchd.gds
-	cp $(SDC) $(SHIFT_SDC) $(VIEWS)/
-	@ls $(VIEWS)
+# Take each corner's parasitics from the level's sign-off run, so that the views and their
+# clock arrivals agree with the sign-off's timing
+VIEW_PARASITICS = build/signoff/$(if $(filter base,$(LEVEL)),pchd-base,$(LEVEL))/parasitics
+VIEW_SPEF_slow = slow_1p08V_125C.spef
+VIEW_SPEF_typ = typ_1p20V_25C.spef
+VIEW_SPEF_fast = fast_1p32V_m40C.spef
 
-.PHONY: views
+views:
+	@case "$(LEVEL)" in base|eco1|eco2) ;; *) echo "views: LEVEL is $(LEVEL), not base, eco1 or eco2"; exit 1 ;; esac
+	@test -f $(VIEW_SOURCE)/final.odb || { echo "views: $(VIEW_SOURCE)/final.odb is missing"; exit 1; }
+	@for spef in $(VIEW_SPEF_slow) $(VIEW_SPEF_typ) $(VIEW_SPEF_fast); do \
+	  test -f $(VIEW_PARASITICS)/$$spef || { echo "views: $(VIEW_PARASITICS)/$$spef is missing, run the level's sign-off first"; exit 1; }; \
+	done
+	@$(MAKE) --no-print-directory view-stages FLOW_DIR=$(VIEW_DIR) VIEW_SOURCE=$(VIEW_SOURCE)
+
+view-stages: $(addprefix view-corner-,$(VIEW_CORNERS))
+	cp $(VIEW_SOURCE)/final.gds $(FLOW_DIR)/pchd.gds
+	@cat $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/arrival_$(corner).txt) > $(FLOW_DIR)/arrival.txt
+	@cat $(FLOW_DIR)/arrival.txt
+
+view-extract:
+	@test "$(FLOW_DIR)" = "$(VIEW_DIR)" || { echo "view-extract: run make views, which writes into $(VIEW_DIR)"; exit 1; }
+	$(call stage,extract,$(VIEW_SHARED) flow/views_extract.tcl,$(VIEW_ENV) $(LAYOUT) flow/views_extract.tcl)
+
+view-corner-%: view-extract
+	cmp -s $(VIEW_PARASITICS)/$(VIEW_SPEF_$*) $(FLOW_DIR)/pchd_$*.spef || cp $(VIEW_PARASITICS)/$(VIEW_SPEF_$*) $(FLOW_DIR)/pchd_$*.spef
+	$(call stage,sdc_$*,$(VIEW_SHARED) $(FLOW_DIR)/pchd_$*.spef $(SDC) $(SHIFT_SDC) flow/views_sdc.tcl,VIEW_CORNER=$* $(VIEW_ENV) $(LAYOUT) flow/views_sdc.tcl)
+	$(call stage,liberty_$*,$(VIEW_SHARED) $(FLOW_DIR)/pchd_$*.spef $(FLOW_DIR)/pchd_func_$*.sdc flow/views.tcl,VIEW_CORNER=$* $(VIEW_ENV) $(LAYOUT) flow/views.tcl)
+
+# Check each Liberty view against the flat routed block, and that a shifted view fails
+# The shifted copy of the slow view adds 20 ps to the first row, taken at zero clock slew, of each
+# blk_ready constraint table.
+VIEW_CHECK_CMD ?= $(PNR_CMD) -threads $(THREADS)
+VIEW_CHECK = VIEW_DIR=$(VIEW_DIR) VIEW_LEVEL=$(LEVEL) $(VIEW_CHECK_CMD) -exit scripts/check_views.tcl
+SHIFTED_VIEW = $(VIEW_DIR)/check/pchd_slow_shifted.lib
+
+views-check: views
+	@mkdir -p $(VIEW_DIR)/check
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  echo "views-check: $(LEVEL) at the $$corner corner"; \
+	  VIEW_CORNER=$$corner CHECK_SIDE=flat $(VIEW_CHECK) > $(VIEW_DIR)/check/flat_$$corner.log 2>&1 \
+	    || { tail -5 $(VIEW_DIR)/check/flat_$$corner.log; status=1; continue; }; \
+	  VIEW_CORNER=$$corner CHECK_SIDE=view $(VIEW_CHECK) > $(VIEW_DIR)/check/view_$$corner.log 2>&1 || status=1; \
+	  sed -n '/^Liberty view .* against/,$$p' $(VIEW_DIR)/check/view_$$corner.log | grep . \
+	    || tail -5 $(VIEW_DIR)/check/view_$$corner.log; \
+	done; \
+	awk '/^ *pin\(/ { inside = /pin\("blk_ready"\)/ } \
+	  inside && /values\(/ { rest = $$0; $$0 = ""; \
+	    while (match(rest, /-?[0-9][0-9.e-]*/)) { \
+	      $$0 = $$0 substr(rest, 1, RSTART - 1) sprintf("%.5f", substr(rest, RSTART, RLENGTH) + 0.020); \
+	      rest = substr(rest, RSTART + RLENGTH) } \
+	    $$0 = $$0 rest } { print }' $(VIEW_DIR)/pchd_slow.lib > $(SHIFTED_VIEW); \
+	echo "views-check: $(SHIFTED_VIEW) must fail"; \
+	VIEW_CORNER=slow CHECK_SIDE=view CHECK_LIB=$(SHIFTED_VIEW) $(VIEW_CHECK) > $(VIEW_DIR)/check/shifted.log 2>&1 \
+	  && { echo "views-check: $(SHIFTED_VIEW) passed the check"; exit 1; }; \
+	grep -E "^(FAIL|Liberty view check failed)" $(VIEW_DIR)/check/shifted.log || { tail -5 $(VIEW_DIR)/check/shifted.log; exit 1; }; \
+	exit $$status
+
+.PHONY: views view-stages view-extract views-check
 
 # Measure the clock tree, and check that the hand-made bad tree still fails
 BAD_TREE = tests/cases/bad_clock_tree.def
@@ -167,18 +225,24 @@ signoff: signoff-base signoff-eco1 signoff-eco2
 # Idle power is taken last, with the parasitics that the sign-off run extracted.
 POWER_PARASITICS = parasitics/slow_1p08V_125C.spef
 
-signoff-base: flow layout views
+# The views of each level are written last, from the parasitics of that level's sign-off run.
+signoff-base: flow layout
 	$(MAKE) scan-shift xprop utilization CHECK_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) checks-bad CHECK_NETLIST=$(FLOW_DIR)/final.v
 	signoff run signoff/pchd.toml -j 8 $(SIGNOFF_ARGS)
 	$(MAKE) idle-power CHECK_NETLIST=$(FLOW_DIR)/final.v POWER_SPEF=build/signoff/pchd-base/$(POWER_PARASITICS)
+	$(MAKE) views-check LEVEL=base
+
+ECO_BAD_eco1 = eco1-registers-bad
+ECO_BAD_eco2 =
 
 signoff-eco1 signoff-eco2: signoff-eco%: signoff-base
-	$(MAKE) eco$* eco$*-equiv
+	$(MAKE) eco$* eco$*-equiv eco$*-registers $(ECO_BAD_eco$*)
 	python3 scripts/scan_shift.py build/eco$*/final.v
 	signoff run signoff/pchd.toml -D variant=eco$* -j 8 --out build/signoff/eco$* $(SIGNOFF_ARGS)
 	$(MAKE) idle-power CHECK_NETLIST=build/eco$*/final.v POWER_SPEF=build/signoff/eco$*/$(POWER_PARASITICS) \
 	  POWER_FIGURES=build/checks/idle_power_eco$*.txt
+	$(MAKE) views-check LEVEL=eco$*
 
 .PHONY: signoff signoff-base signoff-eco1 signoff-eco2
 
