@@ -1,50 +1,558 @@
 Integration notes
 =================
 
-The block is delivered as one flat hard macro ``pchd`` for the modem's top level. This
-page says what the top level must provide and what it gets. The ports and their
-behaviour are in :doc:`interface`, and the pin sides and the grid in :doc:`floorplan`.
+The block is delivered as one flat hard macro ``pchd`` of 1,675.68 by 1,126.44 um for
+the modem's top level. Samples enter at the west edge on ``clk_fe``, and the result
+records and the radio control leave at the east edge on ``clk_core``. It comes in three
+levels that share the outline, the pins, the power grid, the macros and the clock tree,
+and differ only in logic added by the two ECOs. The ports and their behaviour are
+specified in :doc:`interface`, and the floorplan with its derivations in
+:doc:`floorplan`.
 
-Views
------
+Levels
+------
 
-``make views`` writes the hand-off views into ``build/flow/views/``: the GDS, the LEF
-abstract, Liberty timing views at the slow, typical and fast corners, the routed
-netlist, the extracted SPEF and the functional and shift-mode SDC. The Liberty views
-are written from constraints without driving cells, one corner a session, because a
-session with several corners loaded gives the fast view the slow corner's
-clock-to-output.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Content
+     - Routed layout and GDS
+     - Run that gave the figures on this page
+   * - ``base``
+     - the frozen RTL
+     - ``build/flow/final.*``
+     - ``signoff run signoff/pchd.toml --only clocks,ir,parasitics`` on the layout
+       signed off in ``runs/signoff-02.rst``, whose folder was not kept. These checks
+       gave that run's figures again.
+   * - ``eco1``
+     - the base with the false-page guard
+     - ``build/eco1/final.*``
+     - the whole sign-off run with ``--record`` in ``runs/eco1-01.rst``
+   * - ``eco2``
+     - the base with both ECOs, which is the B1 stepping
+     - ``build/eco2/final.*``
+     - the whole sign-off run with ``--record`` in ``runs/eco2-01.rst``
+
+The clock tree figures below come from ``scripts/clock_tree.tcl`` on each level's
+``final.odb`` with the slow or fast SPEF of the same run, run in the layout tool as
+``make clock_tree`` does, with the variables ``CLOCK_LAYOUT``, ``CLOCK_CORNER`` and
+``CLOCK_SPEF`` set. The scan figures come from ``scripts/scan_shift.py`` on each level's
+``final.v``. To refresh this page after a new run, repeat these commands and replace the
+numbers in the tables.
 
 Clocks and resets
 -----------------
 
-``clk_core`` and ``clk_fe`` are independent and asynchronous. The block expects
-``clk_core`` at 137 MHz with the tree's insertion delay of at most 2.7 ns and skew of at
-most 0.6 ns at the slow corner, to be balanced with the DSP domain. Both resets are
-active low and may be asserted at any time. The block synchronizes their release
-itself, so the top level needs no reset synchronizer of its own for them.
+``clk_core`` (137 MHz) and ``clk_fe`` (26 MHz) are independent and asynchronous. Both
+resets are active low and may be asserted at any time. The block synchronizes their
+release itself, so the top level needs no reset synchronizer of its own for them.
+
+The mean clock arrival at the block's registers is the reference of every port budget
+(see Port budgets). It is the mean of the register clock pins' arrivals, midway between
+early and late, counted from the clock edge at the block's pin. Macro clock pins and
+clock gates are left out, as sign-off counts it. The figures are the same in both modes.
+
+.. list-table:: Mean register clock arrival, ns
+   :header-rows: 1
+
+   * - Level
+     - ``clk_core`` slow
+     - ``clk_core`` typical
+     - ``clk_core`` fast
+     - ``clk_fe`` slow
+     - ``clk_fe`` typical
+     - ``clk_fe`` fast
+   * - base
+     - 1.566
+     - 0.990
+     - 0.664
+     - 0.771
+     - 0.484
+     - 0.326
+   * - eco1
+     - 1.573
+     - 0.993
+     - 0.666
+     - 0.772
+     - 0.485
+     - 0.326
+   * - eco2
+     - 1.575
+     - 0.995
+     - 0.667
+     - 0.774
+     - 0.486
+     - 0.327
+
+The tree of ``clk_core`` must stay within 2.7 ns of insertion delay and 0.6 ns of skew
+at the slow corner, so that the top can balance it with the DSP domain. Both are taken
+over every sink, the seven macro clock pins included, on the late arrivals with the 5%
+derate. Insertion delay is the latest arrival, and skew is the latest less the earliest.
+
+.. list-table:: ``clk_core`` tree, ns
+   :header-rows: 1
+
+   * - Level
+     - Sinks
+     - Insertion delay, slow
+     - Skew, slow
+     - Insertion delay, fast
+     - Skew, fast
+   * - base
+     - 4,516
+     - 1.764
+     - 0.311
+     - 0.752
+     - 0.123
+   * - eco1
+     - 4,553
+     - 1.833
+     - 0.512
+     - 0.769
+     - 0.217
+   * - eco2
+     - 4,564
+     - 1.838
+     - 0.517
+     - 0.770
+     - 0.218
+
+The ECOs added their registers to existing leaves without touching the tree, so the
+skew grew with them, and at ``eco2`` it keeps 0.083 ns of margin. Note that ``make clock_tree`` on the
+base reads the flow's own extraction and gave 1.680 and 0.326 ns
+(``runs/checks-01.rst``).
+
+Port budgets
+------------
+
+Every port budget counts from the mean register clock arrival above, not from the clock
+at the port, so the insertion delay of the block's tree is not spent out of any budget.
+At the top level you balance each neighbour's port registers (the RF scheduler's, the
+DSP domain's and the RF front end's) to the arrival at the block's clock pin plus that
+mean, or you take the difference out of that neighbour's budget. A neighbour clocked
+early loses the difference from setup on the block's outputs and from hold on the
+block's inputs, and one clocked late loses it the other way round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside delay, max and min
+     - Load
+   * - ``smp_data``, ``smp_valid`` (in), ``smp_ready`` (out)
+     - ``clk_fe``
+     - 17 and 0 ns
+     - 10 fF
+   * - ``blk_ready`` (in), ``blk_data``, ``blk_valid`` (out)
+     - ``clk_core``
+     - 2.9 and 0 ns
+     - 10 fF
+   * - ``rf_ctrl`` (out)
+     - ``clk_core``
+     - 3.6 and 0 ns
+     - 20 fF
+   * - ``scan_in``, ``scan_out``, scan shift only
+     - the chain's clock at 50 ns
+     - 10 and 0 ns
+     - 10 fF
+   * - ``core_rst_n``, ``fe_rst_n``
+     - none
+     - at most 7.299 ns to the reset synchronizers, no hold check
+     -
+   * - ``scan_en``, ``test_mode``
+     - none
+     - held at 0 in operation and at 1 in scan shift
+     -
+
+Every input is timed as driven by ``sg13g2_buf_2``. The functional and shift-mode
+constraints (``constraints/pchd_func.sdc``, ``constraints/pchd_shift.sdc``) set these
+figures, and ``signoff/pchd.limits.toml`` holds the specification's limits for them.
+
+The ``rf_ctrl`` registers need no cap on their own clock arrival, although the RF
+scheduler sits across the die. Their 3.6 ns is counted from the same mean arrival as
+every other budget, and the sign-off clocks check holds each register on a port path
+within 0.5 ns of that mean on ``clk_core`` (1.154 ns on ``clk_fe``). The block's own
+timing covers that distance, so the top sees only the mean. The farthest port register
+stood 0.044 ns from the mean in the base, and 0.047 and 0.049 ns with the ECOs, over both
+modes and every corner.
+
+A decode attempt ends within 1,200 ``clk_core`` cycles of the last sample of the burst
+that started it, while ``blk_ready`` is high. The bench measured at most 950 cycles in
+the sign-off run of every level.
 
 Power
 -----
 
-The supply pins are TopMetal1 straps over the whole block. The top level joins them
-from TopMetal2 with vias only, and leaves TopMetal2 over the block to its own grid. The
-static IR-drop limit is 3% per rail for the block and the top together, so the top
-level must share it out: the block's own drop, measured from its TopMetal1 pins, is
-recorded in ``runs/`` once the block is routed.
+The supply pins are TopMetal1 straps 3.6 um wide that run the height of the core.
+Each rail has 33 straps at a 50.4 um pitch, and the rails alternate 25.2 um apart, with
+the easternmost ``VDD`` strap centred at x = 1,660.68 um and the easternmost ``VSS`` at
+x = 1,635.48 um. Join them from your TopMetal2 grid with vias only, and leave
+TopMetal2 over the block to that grid. The block holds no TopMetal2.
 
-Scan
+The static IR-drop limit is 3% of each rail for the block and the top together, since
+their drops add. Sign-off's ir check measures the block's own drop at the workload's
+power, with each rail fed at all 33 of its TopMetal1 pin shapes, which assumes that
+your grid feeds every strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Workload power, typical
+     - ``VDD`` drop
+     - ``VSS`` drop
+     - Worst, of 1.2 V
+   * - base
+     - 10.19 mW
+     - 0.247 mV
+     - 0.286 mV
+     - 0.024%
+   * - eco1
+     - 10.25 mW
+     - 0.249 mV
+     - 0.288 mV
+     - 0.024%
+   * - eco2
+     - 10.26 mW
+     - 0.249 mV
+     - 0.288 mV
+     - 0.024%
+
+The block's share is therefore 0.29 mV, and the top level may take the rest, 2.97%
+(35.7 mV), for its drop from the bumps to the block's straps. If your grid reaches fewer
+straps than all 33 of a rail, the block's drop will be higher than given here. The base
+workload power is that of ``runs/signoff-02.rst``.
+
+Scan and memory test
+--------------------
+
+The block has full scan with eight chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0
+to 6 hold the ``clk_core`` registers and chain 7 the ``clk_fe`` registers, so no chain
+mixes clocks. To shift, set ``scan_en`` and ``test_mode`` to 1 and run both clocks at
+20 MHz at most. ``scan_en`` opens every clock gate, and ``test_mode`` bypasses the reset
+synchronizers, so the reset ports drive the registers' clears directly and must be held
+high while the chains shift. In operation both are 0, and each scan input is held at its
+first flop by an AND gate with ``scan_en``.
+
+.. list-table:: Chain lengths in flops
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - base
+     - eco1
+     - eco2
+   * - 0
+     - ``clk_core``
+     - 645
+     - 659
+     - 659
+   * - 1
+     - ``clk_core``
+     - 644
+     - 651
+     - 654
+   * - 2
+     - ``clk_core``
+     - 644
+     - 655
+     - 663
+   * - 3
+     - ``clk_core``
+     - 644
+     - 645
+     - 645
+   * - 4
+     - ``clk_core``
+     - 644
+     - 644
+     - 644
+   * - 5
+     - ``clk_core``
+     - 644
+     - 644
+     - 644
+   * - 6
+     - ``clk_core``
+     - 644
+     - 648
+     - 648
+   * - 7
+     - ``clk_fe``
+     - 62
+     - 62
+     - 62
+   * - All
+     -
+     - 4,571
+     - 4,608
+     - 4,619
+
+Every register is on a chain, and a shift through every chain showed no mismatch at
+every level. The ECOs inserted their registers into the chains, so take the order from
+the level's own netlist. No scan patterns are delivered.
+
+The SRAMs are not on the chains, and their BIST ports are tied off inside the wrappers
+(``A_BIST_EN``, ``B_BIST_EN`` and the rest at 0). Memory test is therefore not provided
+at this level. The chains hold the registers around the SRAMs, not their arrays.
+
+Stepping
+--------
+
+The three levels have the same pins, sides, layers and positions, since the ECOs kept
+pins and pin order frozen. The pin table below is the same when it is written from each
+level's DEF. The budgets are the same too, and the mean arrivals move by at most 9 ps.
+What differs is logic behind the configuration registers and the result record.
+
+.. list-table:: Configuration registers
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Reset value
+     - base
+     - eco1
+     - eco2
+   * - 0x00
+     - ``CTRL``
+     - 1
+     - in use
+     - in use
+     - in use
+   * - 0x01
+     - ``TSC``
+     - 0
+     - in use
+     - in use
+     - in use
+   * - 0x02
+     - ``PAGE_THR``
+     - 0xFFFF
+     - written, never read
+     - read when an attempt ends
+     - read when an attempt ends
+   * - 0x03
+     - ``ERASE_THR``
+     - 0x00
+     - written, never read
+     - written, never read
+     - read when a burst's equalization ends
+
+After reset every level behaves as the base. ``PAGE_THR`` at 0xFFFF lets every attempt
+pass, because the terminated-path metric never exceeds 57,912, and ``ERASE_THR`` at 0
+makes no burst weak. Software can therefore program both registers on every level.
+
+* To turn the false-page guard on (``eco1`` and ``eco2``), write a threshold of at most
+  57,912 to ``PAGE_THR``. An early attempt then passes only when the Fire check passes
+  and its terminated-path metric (record word 1) is below the threshold. Write 0xFFFF to
+  turn it off.
+* To turn burst erasure on (``eco2``), write a threshold from 1 to 255 to
+  ``ERASE_THR``. A burst whose training-correlation peak (record word 2) is below it is
+  treated as erased. Write 0 to turn it off.
+
+.. list-table:: Behaviour at the ports
+   :header-rows: 1
+
+   * - Field
+     - base
+     - eco1
+     - eco2
+   * - Status word bit 19
+     - the Fire check passed
+     - the attempt passed, with the guard for an early attempt
+     - as ``eco1``
+   * - ``rf_ctrl[0]``
+     - rises on a Fire pass of the current block
+     - rises on a pass with the guard
+     - as ``eco1``
+   * - Status word bits 23:20 and word 2
+     - the bursts used
+     - as the base
+     - a weak burst shows 0
+   * - Status word bits 17:10
+     - longest equalization of the bursts used
+     - as the base
+     - weak bursts included
+   * - ``rf_ctrl[3:2]``
+     - highest position used
+     - as the base
+     - 3 for the attempt after position 3
+   * - Early attempts
+     - after positions 1 and 2
+     - as the base
+     - none after a weak burst at position 1 or 2
+
+Each level's patched :doc:`interface` is written into ``build/eco1/src/doc`` or
+``build/eco2/src/doc`` by ``make eco1-src`` or ``make eco2-src``.
+
+Views
+-----
+
+``make views LEVEL=base``, ``LEVEL=eco1`` or ``LEVEL=eco2`` writes one level's hand-off
+views from its routed database into ``build/views/<level>/``. Take every file of one
+level from that level's folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``pchd.gds``
+     - the layout, with the kit's cell and SRAM layouts merged in
+   * - ``pchd.lef``
+     - the abstract
+   * - ``pchd.v``
+     - the routed netlist
+   * - ``pchd.spef``
+     - the extracted parasitics, for every corner
+   * - ``pchd_slow.lib``, ``pchd_typ.lib``, ``pchd_fast.lib``
+     - the timing views, one corner a session and without driving cells
+   * - ``pchd_func_<corner>.sdc``, ``pchd_shift_<corner>.sdc``
+     - standalone constraints of each mode at each corner, with the port delays as
+       numbers counted from the clock at the port
+   * - ``arrival.txt``
+     - the mean arrivals, insertion delay and skew that the view flow measured
+
+The standalone constraints need no helper script. Each input delay there is the budget
+plus the mean arrival of that corner, and each output delay the budget less it, as
+their comments say. Their arrivals come from the views' own extraction rather than from
+sign-off's, and ``arrival.txt`` lists them. For the base they lie below sign-off's by
+0.070 ns at the slow corner and 0.019 ns at the fast corner (1.496 against 1.566 ns,
+and 0.645 against 0.664 ns). The port budgets were signed off against the figures in
+Clocks and resets.
+
+What was not checked
+--------------------
+
+* Metal density was not checked. Fill is the chip's.
+* The SRAMs are black boxes to DRC and LVS, and their arrays are not tested (see Scan
+  and memory test).
+* Equivalence treats an x of the RTL as any value, holds ``scan_en`` at 0 and does not
+  check glitches on clocks and resets. Crossings are judged by sign-off's crossings
+  check, and the scan path by the shift simulation.
+* The IR drop is static, at the workload's average power. No dynamic drop was analysed.
+* Only functional and shift modes are timed. A capture cycle with ``test_mode`` at 1 has
+  no constraints of its own.
+* The bench catches 26 of 30 mutants at every level (19 of 20 in control logic), in the
+  runs of ``runs/signoff-02.rst``, ``runs/eco1-01.rst`` and ``runs/eco2-01.rst``.
+* Hold margin at the fast corner is small, +0.057 ns in the base and +0.059 ns with the
+  ECOs in the same runs, and flat timing of the top with this block has not been run.
+* Idle power (10.8% of full load in the base, 11.1% with either ECO) leaves the SRAMs
+  out, and is taken at the slow corner (``runs/checks-01.rst``).
+* After ECO 2 the leaves under the configuration gate keep 4 free sink slots of the 28
+  that the base kept, and those under the sequencer's gate 22 of 24, so a further ECO
+  there has little room. ``scripts/clock_tree.tcl`` reports this as a fault on the ECO
+  layouts, since the reserve it checks belongs to the base.
+
+Pins
 ----
 
-Eight chains, ``scan_in[i]`` to ``scan_out[i]``, are stitched by location. Chains 0 to
-6 are on ``clk_core`` and chain 7 on ``clk_fe``, so no chain mixes clocks. In scan
-shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 20 MHz. ``test_mode``
-bypasses the reset synchronizers, so that the reset ports drive the registers directly.
-In operation both are 0, and each scan input is held by ``scan_en`` at its first flop.
+Every signal pin is on Metal3, 0.72 by 0.2 um, at the west or east edge. The position is
+the pin's centre in y from the die's south edge. The budgets are those of Port budgets,
+where an unclocked port is bounded by a maximum delay with no hold check. The table was
+written by ``tclsh scripts/pin_table.tcl build/flow/final.def
+constraints/pchd_func.sdc constraints/pchd_shift.sdc`` and gives the same rows for the
+``eco1`` and ``eco2`` layouts.
 
-Radio scheduler
----------------
+.. csv-table::
+   :header: Edge, Pin, Direction, Layer, "Position (um)", Clock, Operation, Scan shift
+   :widths: 6, 14, 8, 7, 8, 9, 22, 18
 
-``rf_ctrl`` is timed for a load of 20 fF and an outside delay of 3.6 ns, because the RF
-scheduler sits across the die. A decode attempt ends within 1,200 clk_core cycles of
-the last sample of the burst that started it, while ``blk_ready`` is high.
+   west, ``fe_rst_n``, input, Metal3, 286.86, , "unclocked, at most 7.299 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[33]``, input, Metal3, 287.70, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[32]``, input, Metal3, 288.54, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[28]``, input, Metal3, 289.38, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[3]``, input, Metal3, 290.22, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[9]``, input, Metal3, 291.06, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[24]``, input, Metal3, 291.90, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[31]``, input, Metal3, 292.74, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_ready``, output, Metal3, 293.58, clk_fe, "output 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[29]``, input, Metal3, 294.42, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_valid``, input, Metal3, 295.26, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[15]``, input, Metal3, 296.10, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[23]``, input, Metal3, 296.94, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[18]``, input, Metal3, 297.78, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[11]``, input, Metal3, 298.62, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[13]``, input, Metal3, 299.46, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[6]``, input, Metal3, 300.30, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[14]``, input, Metal3, 301.14, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[27]``, input, Metal3, 301.98, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[0]``, input, Metal3, 302.82, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[1]``, input, Metal3, 303.66, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[8]``, input, Metal3, 304.50, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[12]``, input, Metal3, 305.34, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[5]``, input, Metal3, 306.18, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[4]``, input, Metal3, 307.02, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[2]``, input, Metal3, 307.86, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[25]``, input, Metal3, 308.70, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[10]``, input, Metal3, 309.54, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[30]``, input, Metal3, 310.38, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[16]``, input, Metal3, 311.22, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[17]``, input, Metal3, 312.06, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[22]``, input, Metal3, 312.90, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[20]``, input, Metal3, 313.74, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[19]``, input, Metal3, 314.58, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[26]``, input, Metal3, 315.42, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[7]``, input, Metal3, 316.26, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[21]``, input, Metal3, 317.10, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``clk_fe``, input, Metal3, 317.94, , "clock, 38.461 ns", "clock, 50 ns"
+   west, ``scan_out[7]``, output, Metal3, 554.82, clk_fe, "unclocked, at most 7.299 ns", "output 10 ns"
+   west, ``scan_in[7]``, input, Metal3, 838.74, clk_fe, "unclocked, at most 7.299 ns", "input 10 ns"
+   east, ``core_rst_n``, input, Metal3, 286.86, , "unclocked, at most 7.299 ns", "unclocked, at most 7.299 ns"
+   east, ``test_mode``, input, Metal3, 287.70, , "held at 0", "held at 1"
+   east, ``scan_in[0]``, input, Metal3, 288.54, clk_core, "unclocked, at most 7.299 ns", "input 10 ns"
+   east, ``scan_in[1]``, input, Metal3, 289.38, clk_core, "unclocked, at most 7.299 ns", "input 10 ns"
+   east, ``scan_in[2]``, input, Metal3, 290.22, clk_core, "unclocked, at most 7.299 ns", "input 10 ns"
+   east, ``blk_data[22]``, output, Metal3, 349.02, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[21]``, output, Metal3, 350.70, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[20]``, output, Metal3, 352.38, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``rf_ctrl[3]``, output, Metal3, 354.06, clk_core, "output 3.6 ns", "unclocked, at most 7.299 ns"
+   east, ``rf_ctrl[2]``, output, Metal3, 355.74, clk_core, "output 3.6 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[23]``, output, Metal3, 359.94, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[25]``, output, Metal3, 360.78, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[26]``, output, Metal3, 362.46, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[24]``, output, Metal3, 369.18, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[27]``, output, Metal3, 373.38, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``rf_ctrl[0]``, output, Metal3, 375.06, clk_core, "output 3.6 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[19]``, output, Metal3, 380.94, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``rf_ctrl[1]``, output, Metal3, 381.78, clk_core, "output 3.6 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[18]``, output, Metal3, 383.46, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[28]``, output, Metal3, 392.70, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[29]``, output, Metal3, 396.90, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_ready``, input, Metal3, 398.58, clk_core, "input 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_valid``, output, Metal3, 399.42, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``clk_core``, input, Metal3, 401.94, , "clock, 7.299 ns", "clock, 50 ns"
+   east, ``blk_data[30]``, output, Metal3, 407.82, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[31]``, output, Metal3, 409.50, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[17]``, output, Metal3, 416.22, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[16]``, output, Metal3, 418.74, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[15]``, output, Metal3, 430.50, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[14]``, output, Metal3, 431.34, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[13]``, output, Metal3, 438.90, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[12]``, output, Metal3, 441.42, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[0]``, output, Metal3, 449.82, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[1]``, output, Metal3, 453.18, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[2]``, output, Metal3, 458.22, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[3]``, output, Metal3, 463.26, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[4]``, output, Metal3, 466.62, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[5]``, output, Metal3, 469.14, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[11]``, output, Metal3, 472.50, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[10]``, output, Metal3, 476.70, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[6]``, output, Metal3, 481.74, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[9]``, output, Metal3, 485.10, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[7]``, output, Metal3, 486.78, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[8]``, output, Metal3, 487.62, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``scan_out[6]``, output, Metal3, 527.94, clk_core, "unclocked, at most 7.299 ns", "output 10 ns"
+   east, ``scan_en``, input, Metal3, 532.14, , "held at 0", "held at 1"
+   east, ``scan_out[3]``, output, Metal3, 534.66, clk_core, "unclocked, at most 7.299 ns", "output 10 ns"
+   east, ``scan_out[2]``, output, Metal3, 541.38, clk_core, "unclocked, at most 7.299 ns", "output 10 ns"
+   east, ``scan_out[5]``, output, Metal3, 551.46, clk_core, "unclocked, at most 7.299 ns", "output 10 ns"
+   east, ``scan_out[1]``, output, Metal3, 554.82, clk_core, "unclocked, at most 7.299 ns", "output 10 ns"
+   east, ``scan_out[0]``, output, Metal3, 559.02, clk_core, "unclocked, at most 7.299 ns", "output 10 ns"
+   east, ``scan_out[4]``, output, Metal3, 562.38, clk_core, "unclocked, at most 7.299 ns", "output 10 ns"
+   east, ``scan_in[3]``, input, Metal3, 835.38, clk_core, "unclocked, at most 7.299 ns", "input 10 ns"
+   east, ``scan_in[4]``, input, Metal3, 836.22, clk_core, "unclocked, at most 7.299 ns", "input 10 ns"
+   east, ``scan_in[5]``, input, Metal3, 837.06, clk_core, "unclocked, at most 7.299 ns", "input 10 ns"
+   east, ``scan_in[6]``, input, Metal3, 838.74, clk_core, "unclocked, at most 7.299 ns", "input 10 ns"

@@ -7,6 +7,8 @@ set report_dir $flow_dir/reports
 set layout [expr {[info exists ::env(CLOCK_LAYOUT)] ? $::env(CLOCK_LAYOUT) : "$flow_dir/final.odb"}]
 set constraints [expr {[info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : $sdc_file}]
 set report_file [expr {[info exists ::env(CLOCK_REPORT)] ? $::env(CLOCK_REPORT) : "$report_dir/clock_tree.txt"}]
+set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
+set parasitics [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
 set failures {}
 set figures {}
 
@@ -22,9 +24,18 @@ proc figure {name value} {
   lappend figures "$name $value"
 }
 
-# Read the layout at the slow corner
-puts "Reading $layout"
-read_libraries
+# Read the layout at the chosen corner
+puts "Reading $layout at the $corner corner"
+if {$corner eq "fast"} {
+  foreach lib $fast_libs {
+    read_liberty $lib
+  }
+} elseif {$corner eq "slow"} {
+  read_libraries
+} else {
+  fail "no corner $corner, only slow or fast"
+  exit 1
+}
 if {[file extension $layout] eq ".def"} {
   read_lef $tech_lef
   read_lef $cell_lef
@@ -40,7 +51,7 @@ set ::clock_tree_built 1
 read_sdc $constraints
 source $rc_file
 
-# Take routed wires from extraction and placed ones from estimates
+# Take the wires from a given parasitics file, from extraction when routed, else from estimates
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -48,7 +59,10 @@ foreach net [$block getNets] {
     break
   }
 }
-if {$routed} {
+if {$parasitics ne ""} {
+  puts "Reading the parasitics in $parasitics"
+  read_spef $parasitics
+} elseif {$routed} {
   puts "Extracting the routed wires"
   extract_parasitics -for_timing -ext_model_file $extraction_rules
 } else {
@@ -57,8 +71,8 @@ if {$routed} {
 }
 
 # Collect the arrival at every clk_core sink
-# Sinks are register clock pins and macro clock pins. Arrivals are the late ones of the slow
-# corner, with the SDC's derates, so insertion delay and skew are both read on the late edge.
+# Sinks are register clock pins and macro clock pins. Arrivals are the late ones of the corner
+# read, with the SDC's derates, so insertion delay and skew are both read on the late edge.
 set arrivals {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -97,6 +111,7 @@ if {[llength $arrivals] == 0} {
   lassign [lindex $arrivals 0] earliest earliest_pin
   lassign [lindex $arrivals end] latest latest_pin
   set skew [expr {$latest - $earliest}]
+  figure corner $corner
   figure sinks [llength $arrivals]
   figure macro_clock_pins [llength $macro_pins]
   figure insertion_delay_ns [format %.3f $latest]
