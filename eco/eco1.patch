@@ -115,7 +115,56 @@
  # Noise levels in 8-bit sample units, chosen by trial on channel "a"
  QUIET = 4.0
  NOISY_PASS_2 = 22.0
-@@ -295,6 +298,17 @@ def case_config(depth):
+@@ -34,6 +37,11 @@ NOISY_UNMERGED = 70.0
+ HEADER_GAP = 100
+ RESET_GAP = 400
+ 
++# Reset two clk_fe cycles after a configuration packet's last word
++# The clear then reaches the core while it takes the packet's sixth write, so five apply.
++FE_CUT_GAP = 2
++FE_CUT_TAKEN = 5
++
+ PASS_AT_1 = {0x3: True}
+ PASS_AT_2 = {0x3: False, 0x7: True}
+ PASS_AT_3 = {0x3: False, 0x7: False, 0xF: True}
+@@ -78,6 +86,7 @@ def find_block(target, first_seed, depth, tries=200, **settings):
+ class Stimulus:
+     def __init__(self, header_gap=HEADER_GAP):
+         self.entries = []
++        self.cuts = {}
+         self.header_gap = header_gap
+ 
+     def burst(self, tag, position, samples, gap=None, header_extra=0):
+@@ -96,6 +105,10 @@ class Stimulus:
+         first_gap = self.header_gap if gap is None else gap
+         self.entries += model.config_packet(writes, first_gap=first_gap, count=count)
+ 
++    def cut(self, taken):
++        """Apply only the first writes of the last configuration packet, which a reset cuts."""
++        self.cuts[len(self.entries) - 1] = taken
++
+     def word(self, data, gap=0, action=0):
+         self.entries.append((gap, action, data))
+ 
+@@ -121,6 +134,8 @@ def write_case(name, stimulus, chip):
+                  for gap, action, data in stimulus.entries])
+     write_lines(base + ".rec.hex", ["%08x" % word for record in chip.records for word in record])
+     write_lines(base + ".att.hex", ["%04x" % attempt for attempt in chip.attempts])
++    if stimulus.cuts:
++        write_lines(base + ".cut.hex", ["%x %x" % (index, taken) for index, taken in sorted(stimulus.cuts.items())])
+     write_lines(base + ".count.hex", ["%08x" % len(stimulus.entries), "%08x" % len(chip.records),
+                                       "%08x" % len(chip.attempts)])
+     write_lines(base + ".soft.hex",
+@@ -135,7 +150,7 @@ def attempt_tuples(chip):
+ 
+ def finish(name, stimulus, depth, expected_attempts, expected_records):
+     """Run the model on the stimulus, check the intended attempts and write the files."""
+-    chip = model.run_stimulus(stimulus.entries, depth)
++    chip = model.run_stimulus(stimulus.entries, depth, cuts=stimulus.cuts)
+     attempts = attempt_tuples(chip)
+     record_tags = [record[0] >> 24 for record in chip.records]
+     problems = []
+@@ -295,6 +310,17 @@ def case_config(depth):
      stimulus.config([(0x01, 2)])
      stimulus.block(0x73, second, (1, 2, 3))
  
@@ -133,7 +182,7 @@
      # Bits above the register widths
      stimulus.config([(0x01, 0xFFF3), (0x00, 0xFFFE), (0x03, 0x01AB), (0xFF, 0x0001)])
      stimulus.block(0x74, Block(5500, tsc=3, sigma=QUIET))
-@@ -304,9 +318,12 @@ def case_config(depth):
+@@ -304,9 +330,12 @@ def case_config(depth):
                  (0x71, 0x3, 1),
                  (0x72, 0xF, 1),
                  (0x73, 0x3, 1),
@@ -147,9 +196,59 @@
  
  
  def case_malformed(depth):
+@@ -427,10 +456,23 @@ def case_fe_reset(depth):
+     stimulus.burst(0xB2, 0, block.bursts[0])
+     stimulus.mark(157, RESET_GAP, 2)
+     stimulus.block(0xB2, block, (1, 2, 3))
++
++    # Reset while the core reads a configuration packet
++    # PAGE_THR alternates between 0 and 0xFFFF, so the value left shows where the clear cut
++    # the packet. The reset reaches the core while it takes the write after FE_CUT_TAKEN,
++    # which must be dropped with the rest.
++    stimulus.config([(0x02, 0x0000), (0x02, 0xFFFF)] * 4)
++    stimulus.cut(FE_CUT_TAKEN)
++    block = Block(9400, tsc=4, sigma=QUIET)
++    stimulus.burst(0xB3, 0, block.bursts[0])
++    stimulus.mark(157, FE_CUT_GAP, 2)
++    stimulus.block(0xB3, block, (1, 2, 3))
++    guarded = FE_CUT_TAKEN % 2 == 1
+     expected = [(0xB0, 0x3, 0), (0xB0, 0xB, 1),
+                 (0xB1, 0x3, 1),
+                 (0xB2, 0x3, 1)]
+-    return stimulus, expected, [0xB0, 0xB1, 0xB2]
++    expected += [(0xB3, 0x3, 0), (0xB3, 0x7, 0), (0xB3, 0xF, 1)] if guarded else [(0xB3, 0x3, 1)]
++    return stimulus, expected, [0xB0, 0xB1, 0xB2, 0xB3]
+ 
+ 
+ def case_core_reset(depth):
 --- a/model/pchd_model.py
 +++ b/model/pchd_model.py
-@@ -597,6 +597,12 @@ class Chip:
+@@ -449,8 +449,9 @@ class FrontEnd:
+             self.dropped.append(reason)
+         self.open = None
+ 
+-    def events(self, entries):
+-        for gap, action, data in entries:
++    def events(self, entries, cuts=None):
++        cuts = cuts or {}
++        for index, (gap, action, data) in enumerate(entries):
+             if action == 1:
+                 self.drop_open("core reset")
+                 yield ("core_reset",)
+@@ -484,7 +485,11 @@ class FrontEnd:
+                 if len(packet) != length:
+                     self.dropped.append("length")
+                     continue
+-                yield self.decode_packet(packet, kind)
++                event = self.decode_packet(packet, kind)
++                if index in cuts:
++                    # A clk_fe reset reaches the core while it reads this packet
++                    event = ("config", event[1][:cuts[index]])
++                yield event
+             elif len(packet) >= length:
+                 self.drop_open("no last mark")
+ 
+@@ -597,6 +602,12 @@ class Chip:
      def attempt(self, block, ended):
          result = decode(self.banks, block.mask, block.half)
          block.attempted.add(block.mask)
@@ -162,7 +261,7 @@
          passed = result["passed"]
          highest = block.mask.bit_length() - 1 if block.mask else 0
          rise = int(passed and not ended)
-@@ -611,9 +617,9 @@ class Chip:
+@@ -611,9 +622,9 @@ class Chip:
          self.decodes.append(result)
          self.attempts.append((block.tag << 8) | (block.mask << 4) | (highest << 2)
                               | (rise << 1) | int(passed))
@@ -174,6 +273,47 @@
  
          if passed or ended or highest == 3:
              block.closed = True
+@@ -626,10 +637,10 @@ class Chip:
+         self.records.append(record)
+ 
+ 
+-def run_stimulus(entries, depth=SOVA_DEPTH, log=None):
++def run_stimulus(entries, depth=SOVA_DEPTH, log=None, cuts=None):
+     chip = Chip(depth, log)
+     front_end = FrontEnd()
+-    for event in front_end.events(entries):
++    for event in front_end.events(entries, cuts):
+         chip.apply(event)
+     chip.front_end_drops = front_end.dropped
+     return chip
+@@ -648,6 +659,17 @@ def read_words(path):
+     return entries
+ 
+ 
++def read_cuts(path):
++    cuts = {}
++    if os.path.exists(path):
++        with open(path) as handle:
++            for line in handle:
++                if line.strip():
++                    index, taken = line.split()
++                    cuts[int(index, 16)] = int(taken, 16)
++    return cuts
++
++
+ def soft_lines(result):
+     return ["%02x" % (value & 0xFF) for value in result["soft"]] + ["%02x" % result["peak"]]
+ 
+@@ -716,7 +738,8 @@ def main(argv=None):
+         return 1 if failing else 0
+ 
+     entries = read_words(case_path(args.case, "words.hex"))
+-    chip = run_stimulus(entries, args.depth, print if args.command == "run" else None)
++    cuts = read_cuts(case_path(args.case, "cut.hex"))
++    chip = run_stimulus(entries, args.depth, print if args.command == "run" else None, cuts)
+ 
+     if args.command == "run":
+         print("%d words, %d records, %d attempts, %d bursts dropped by the sequencer, "
 --- a/rtl/pchd.sv
 +++ b/rtl/pchd.sv
 @@ -49,6 +49,10 @@ module pchd #(
@@ -355,7 +495,20 @@
    // Register the packet reader's offer
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -126,6 +126,11 @@ tag.
+@@ -57,6 +57,12 @@ with ``$readmemh``. A file that has nothing to hold is empty.
+      - the terminated-path metric (4 hex digits), the six data words as in record
+        words 3 to 8, and 1 when the attempt passes
+ 
++A case whose clk_fe reset reaches the core while it reads a configuration packet also
++has ``NAME.cut.hex``, which the bench does not read. Each line gives the index of that
++packet's last stimulus word and the number of its writes that apply, in hex. The model
++takes only those writes, because where the reset cuts the packet depends on the core's
++cycles, which the model does not follow.
++
+ A word is held on ``smp_data`` with ``smp_valid`` high until the block takes it.
+ 
+ What the bench compares
+@@ -126,6 +132,11 @@ tag.
         ``TSC`` in one packet (0x71), early decoding switched off for block 0x72 and
         on again between its bursts, a training sequence change between the bursts of
         block 0x73, and writes with bits above the register widths (0x74 and 0x75).
@@ -367,3 +520,16 @@
     * - ``malformed``
       - A stray word and a burst that ends early (block 0x80), a burst without its last
         mark and a header inside an open burst (0x81), two configuration packets whose
+@@ -141,7 +152,11 @@ tag.
+    * - ``fe_reset``
+      - A clk_fe reset inside a burst of block 0xB0, which keeps its failed attempt and
+        then passes with position 2 missing. A second reset inside a configuration
+-       packet, which is lost, and a third just before the header of block 0xB2.
++       packet, which is lost, and a third just before the header of block 0xB2. A
++       fourth comes two clk_fe cycles after a packet of eight ``PAGE_THR`` writes that
++       alternate between 0 and 0xFFFF, and reaches the core while it takes the sixth.
++       That write is dropped with the rest, so ``PAGE_THR`` is left at 0 and block 0xB3
++       passes only after position 3.
+    * - ``core_reset``
+      - A clk_core reset inside a burst of block 0xC1, which is dropped without a
+        record, after ``TSC`` was set to 2 and early decoding was switched off. Block

@@ -134,7 +134,7 @@
  }
  
  # Noise on channel "c" at which many blocks pass after position 1 with a metric above zero
-@@ -314,6 +315,27 @@ def case_config(depth):
+@@ -326,6 +327,27 @@ def case_config(depth):
      stimulus.block(0x74, Block(5500, tsc=3, sigma=QUIET))
      stimulus.config([(0x00, 0x0001)])
      stimulus.block(0x75, Block(5600, tsc=3, channel="b", sigma=QUIET))
@@ -162,7 +162,7 @@
      expected = [(0x70, 0x3, 1),
                  (0x71, 0x3, 1),
                  (0x72, 0xF, 1),
-@@ -321,9 +343,12 @@ def case_config(depth):
+@@ -333,9 +355,12 @@ def case_config(depth):
                  (0x76, 0x3, 0), (0x76, 0x7, 0), (0x76, 0xF, 1),
                  (0x7A, 0x3, 0), (0x7A, 0x7, 0), (0x7A, 0xF, 1),
                  (0x77, 0x7, 1),
@@ -180,7 +180,7 @@
  def case_malformed(depth):
 --- a/model/pchd_model.py
 +++ b/model/pchd_model.py
-@@ -575,13 +575,20 @@ class Chip:
+@@ -580,13 +580,20 @@ class Chip:
          block.highest = position
          result = equalize(samples, self.config["tsc"], self.depth)
          write_bank(self.banks, position, block.half, result["soft"])
@@ -205,7 +205,7 @@
              self.attempt(block, ended=False)
  
      def end_block(self):
-@@ -594,17 +601,20 @@ class Chip:
+@@ -599,17 +606,20 @@ class Chip:
              self.send(block.held)
          block.closed = True
  
@@ -229,7 +229,7 @@
          rise = int(passed and not ended)
  
          peaks = 0
-@@ -621,7 +631,7 @@ class Chip:
+@@ -626,7 +636,7 @@ class Chip:
                    (block.tag, block.mask, result["metric"], "pass" if passed else "fail",
                     " (final)" if ended else "", " (metric not under PAGE_THR)" if guarded else ""))
  
@@ -403,7 +403,7 @@
  endmodule
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -130,7 +130,15 @@ tag.
+@@ -136,7 +136,15 @@ tag.
         0x76, so its early attempts fail and it passes after position 3. Block 0x7A
         repeats it in the other bank half. Block 0x77,
         with early decoding off, ends at block 0x74 and its final attempt passes with
