@@ -116,8 +116,8 @@ foreach inst $new_registers {
   stitch_new_register $inst $scan_masters $core_clock_port
 }
 
-# Buffer the new loads of nets past the fanout limit
-set buffers [buffer_new_loads $new_cells $design_max_fanout]
+# Keep the nets that new cells load within the fanout limit
+set buffers [relieve_fanout $new_cells $design_max_fanout]
 if {[llength $buffers] > 0} {
   spread_new_cells $buffers
   join_regions

@@ -778,46 +778,6 @@ proc reset_net {register} {
   error "no old register shares the reset of $register"
 }
 
-# Buffer the loads that new cells put on nets past the fanout limit
-proc buffer_new_loads {cells limit} {
-  global eco_prefix
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_buf_2]
-  set buffers {}
-  set nets {}
-  foreach inst $cells {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$iterm isInputSignal] && [net_loads $net] > $limit} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $nets {
-    set moving {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [lsearch -exact $cells [$iterm getInst]] >= 0} {
-        lappend moving $iterm
-      }
-    }
-    for {set start 0} {$start < [llength $moving]} {incr start $limit} {
-      set buffer [odb::dbInst_create $block $master [eco_name ${name}_buffer_$start]]
-      set output [odb::dbNet_create $block [eco_net_name ${name}_buffered_$start]]
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $output
-      foreach iterm [lrange $moving $start [expr {$start + $limit - 1}]] {
-        $iterm disconnect
-        $iterm connect $output
-      }
-      touch_net $output
-      lappend buffers $buffer
-    }
-    touch_net $net
-    puts "Buffered [llength $moving] new loads of $name"
-  }
-  return $buffers
-}
-
 # Find the worst hold slack into a pin over some scenes
 proc pin_hold_slack {iterm scenes} {
   set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
@@ -1192,4 +1152,96 @@ proc pull_to_gates {registers reach} {
       $inst setLocation [expr {round($gx + ($x - $gx) * $scale)}] [expr {round($gy + ($y - $gy) * $scale)}]
     }
   }
+}
+
+# Keep the nets that new cells load within the fanout limit
+# A new load first moves to a net of the same buffer tree that has room. Where none has, a
+# buffer takes the new loads and enough old ones that the net itself ends within the limit.
+proc relieve_fanout {cells limit} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set buffers {}
+  set nets [dict create]
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$iterm isInputSignal] && [net_loads $net] > $limit} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set moving {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [lsearch -exact $cells [$iterm getInst]] >= 0} {
+        lappend moving $iterm
+      }
+    }
+
+    # Move new loads onto roomy nets of the tree
+    set tree [buffer_tree [buffer_root $net]]
+    set left {}
+    foreach iterm $moving {
+      if {[net_loads $net] <= $limit} {
+        break
+      }
+      set roomy {}
+      foreach other $tree {
+        if {$other ne $net && [net_loads $other] < $limit} {
+          lappend roomy $other
+        }
+      }
+      if {[llength $roomy] == 0} {
+        lappend left $iterm
+        continue
+      }
+      $iterm disconnect
+      tap_tree $iterm $roomy $limit
+    }
+    set excess [expr {[net_loads $net] - $limit}]
+    if {$excess <= 0} {
+      touch_net $net
+      puts "Moved new loads of $name within its buffer tree"
+      continue
+    }
+
+    # Buffer the rest with the old loads nearest to them, at most the limit on each buffer
+    set taken {}
+    foreach iterm $moving {
+      if {[$iterm getNet] eq $net} {
+        lappend taken $iterm
+      }
+    }
+    lassign [iterm_center [lindex $taken 0]] x y
+    set old {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [lsearch -exact $taken $iterm] < 0} {
+        lassign [iterm_center $iterm] ox oy
+        lappend old [list [expr {abs($ox - $x) + abs($oy - $y)}] $iterm]
+      }
+    }
+    set loads [net_loads $net]
+    foreach item [lsort -real -index 0 $old] {
+      set count [llength $taken]
+      if {$loads - $count + ($count + $limit - 1) / $limit <= $limit} {
+        break
+      }
+      lappend taken [lindex $item 1]
+    }
+    for {set start 0} {$start < [llength $taken]} {incr start $limit} {
+      set buffer [odb::dbInst_create $block $master [eco_name ${name}_buffer_$start]]
+      set output [odb::dbNet_create $block [eco_net_name ${name}_buffered_$start]]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      foreach iterm [lrange $taken $start [expr {$start + $limit - 1}]] {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      touch_net $output
+      lappend buffers $buffer
+    }
+    touch_net $net
+    puts "Buffered [llength $taken] loads of $name, [net_loads $net] left on it"
+  }
+  return $buffers
 }
