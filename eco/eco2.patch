@@ -134,7 +134,7 @@
  }
  
  # Noise on channel "c" at which many blocks pass after position 1 with a metric above zero
-@@ -326,6 +327,27 @@ def case_config(depth):
+@@ -326,6 +327,28 @@ def case_config(depth):
      stimulus.block(0x74, Block(5500, tsc=3, sigma=QUIET))
      stimulus.config([(0x00, 0x0001)])
      stimulus.block(0x75, Block(5600, tsc=3, channel="b", sigma=QUIET))
@@ -148,7 +148,8 @@
 +    stimulus.block(0x78, strong, (2, 3))
 +
 +    # The same bursts with ERASE_THR at the weak burst's peak, which is then not weak
-+    stimulus.config([(0x03, 36)])
++    # A TSC write follows in the same packet and must leave ERASE_THR as it is.
++    stimulus.config([(0x03, 36), (0x01, 3)])
 +    stimulus.burst(0x7B, 0, strong.bursts[0])
 +    stimulus.burst(0x7B, 1, weak.bursts[1])
 +    stimulus.block(0x7B, strong, (2, 3))
@@ -162,7 +163,7 @@
      expected = [(0x70, 0x3, 1),
                  (0x71, 0x3, 1),
                  (0x72, 0xF, 1),
-@@ -333,9 +355,12 @@ def case_config(depth):
+@@ -333,9 +356,12 @@ def case_config(depth):
                  (0x76, 0x3, 0), (0x76, 0x7, 0), (0x76, 0xF, 1),
                  (0x7A, 0x3, 0), (0x7A, 0x7, 0), (0x7A, 0xF, 1),
                  (0x77, 0x7, 1),
@@ -403,7 +404,7 @@
  endmodule
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -136,7 +136,15 @@ tag.
+@@ -136,7 +136,16 @@ tag.
         0x76, so its early attempts fail and it passes after position 3. Block 0x7A
         repeats it in the other bank half. Block 0x77,
         with early decoding off, ends at block 0x74 and its final attempt passes with
@@ -414,7 +415,8 @@
 +       position 1 from a low-amplitude channel, so no attempt runs after position 1
 +       and it passes after position 2 on positions 0 and 2. Block 0x7B repeats it with
 +       ``ERASE_THR`` equal to that burst's peak of 36, so the burst is not weak and the
-+       block passes after position 1. Block 0x79 fails its early
++       block passes after position 1. That write is followed by a ``TSC`` write in the
++       same packet, which must leave ``ERASE_THR`` unchanged. Block 0x79 fails its early
 +       attempts on ``PAGE_THR``, and its attempt after a weak burst at position 3
 +       passes on positions 0 to 2.
     * - ``malformed``
