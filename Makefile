@@ -225,26 +225,50 @@ signoff: signoff-base signoff-eco1 signoff-eco2
 # Idle power is taken last, with the parasitics that the sign-off run extracted.
 POWER_PARASITICS = parasitics/slow_1p08V_125C.spef
 
-# The views of each level are written last, from the parasitics of that level's sign-off run.
+# The clock tree is measured again and the views are written last, from the parasitics of
+# that level's sign-off run.
 signoff-base: flow layout
 	$(MAKE) scan-shift xprop utilization CHECK_NETLIST=$(FLOW_DIR)/final.v
+	$(MAKE) utilization-level LEVEL=base
 	$(MAKE) checks-bad CHECK_NETLIST=$(FLOW_DIR)/final.v
 	signoff run signoff/pchd.toml -j 8 $(SIGNOFF_ARGS)
 	$(MAKE) idle-power CHECK_NETLIST=$(FLOW_DIR)/final.v POWER_SPEF=build/signoff/pchd-base/$(POWER_PARASITICS)
-	$(MAKE) views-check LEVEL=base
+	$(MAKE) clock-tree-level views-check LEVEL=base
 
 ECO_BAD_eco1 = eco1-registers-bad
 ECO_BAD_eco2 =
 
 signoff-eco1 signoff-eco2: signoff-eco%: signoff-base
 	$(MAKE) eco$* eco$*-equiv eco$*-registers $(ECO_BAD_eco$*)
-	python3 scripts/scan_shift.py build/eco$*/final.v
+	python3 scripts/scan_shift.py build/eco$*/final.v --figures build/checks/scan_shift_eco$*.txt
+	$(MAKE) xprop CHECK_NETLIST=build/eco$*/final.v XPROP_FIGURES=build/checks/xprop_eco$*.txt
+	$(MAKE) utilization-level LEVEL=eco$*
 	signoff run signoff/pchd.toml -D variant=eco$* -j 8 --out build/signoff/eco$* $(SIGNOFF_ARGS)
 	$(MAKE) idle-power CHECK_NETLIST=build/eco$*/final.v POWER_SPEF=build/signoff/eco$*/$(POWER_PARASITICS) \
 	  POWER_FIGURES=build/checks/idle_power_eco$*.txt
-	$(MAKE) views-check LEVEL=eco$*
+	$(MAKE) clock-tree-level views-check LEVEL=eco$*
 
-.PHONY: signoff signoff-base signoff-eco1 signoff-eco2
+# Measure a level's clock tree with the slow parasitics of its sign-off run
+# The reserve of free sink slots binds the base only, because the ECOs spend it.
+LEVEL_LAYOUT = $(if $(filter base,$(LEVEL)),$(FLOW_DIR),build/$(LEVEL))/final.odb
+CLOCK_RESERVE_base = 1
+CLOCK_RESERVE_eco1 = 0
+CLOCK_RESERVE_eco2 = 0
+
+clock-tree-level:
+	@mkdir -p build/checks
+	CLOCK_LAYOUT=$(LEVEL_LAYOUT) CLOCK_SPEF=$(VIEW_PARASITICS)/$(VIEW_SPEF_slow) \
+	  CLOCK_RESERVE=$(CLOCK_RESERVE_$(LEVEL)) CLOCK_REPORT=build/checks/clock_tree_$(LEVEL).txt \
+	  $(PNR_CMD) -threads $(THREADS) -exit scripts/clock_tree.tcl > build/checks/clock_tree_$(LEVEL).log 2>&1 \
+	  || { grep -E "^(FAIL|Clock tree)" build/checks/clock_tree_$(LEVEL).log; exit 1; }
+	@grep -E "^(insertion|skew|free|Clock tree)" build/checks/clock_tree_$(LEVEL).log
+
+# Report a level's utilization on its final layout
+utilization-level:
+	CHECK_STAGE=final CHECK_LAYOUT=$(LEVEL_LAYOUT) CHECK_FIGURES=build/checks/utilization_$(LEVEL).txt \
+	  $(PNR_CMD) -exit scripts/check_utilization.tcl
+
+.PHONY: signoff signoff-base signoff-eco1 signoff-eco2 clock-tree-level utilization-level
 
 # Functional ECOs, each a script on the routed database before it
 # Each ECO's netlist is synthesized from its patched sources only to give the cells that its

@@ -9,6 +9,7 @@ set constraints [expr {[info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : $sdc
 set report_file [expr {[info exists ::env(CLOCK_REPORT)] ? $::env(CLOCK_REPORT) : "$report_dir/clock_tree.txt"}]
 set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
 set parasitics [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
+set reserve [expr {[info exists ::env(CLOCK_RESERVE)] ? $::env(CLOCK_RESERVE) : 1}]
 set failures {}
 set figures {}
 
@@ -178,13 +179,18 @@ foreach unit $eco_clock_units {
   incr total_free $free
 }
 figure free_slots $total_free
-if {$total_free < $eco_free_slots} {
-  fail "the leaves under [join $eco_clock_units { and }] keep $total_free free sink slots, fewer than $eco_free_slots"
-}
-foreach {unit slots} $eco_unit_slots {
-  set free [free_slots [list $unit] $design_max_fanout]
-  if {$free < $slots} {
-    fail "the leaves under $unit keep $free free sink slots, fewer than $slots"
+
+# Hold the base to the reserve of free slots that the ECOs were planned with
+# An ECO level has spent part of it, so its slots are only reported.
+if {$reserve} {
+  if {$total_free < $eco_free_slots} {
+    fail "the leaves under [join $eco_clock_units { and }] keep $total_free free sink slots, fewer than $eco_free_slots"
+  }
+  foreach {unit slots} $eco_unit_slots {
+    set free [free_slots [list $unit] $design_max_fanout]
+    if {$free < $slots} {
+      fail "the leaves under $unit keep $free free sink slots, fewer than $slots"
+    }
   }
 }
 
