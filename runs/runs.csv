@@ -21,3 +21,7 @@ eco2-02,uncommitted,eco,0.919,0.000,0.059,0,,634735,39030,"burst erasure by scri
 eco1-02,9f0dd0a,signoff,0.732,0.000,0.059,0,0,,38918,"whole sign-off of ECO 1 with --record: SIGNOFF PASS, 30 passed; 147 cells added, 0 moved"
 eco2-03,468fdea,signoff,0.919,0.000,0.059,0,0,,39030,"whole sign-off of ECO 2 with --record: SIGNOFF PASS, 30 passed; 144 cells added, 32 removed, 0 moved"
 idle-02,814ec41,checks,,,,,,,,"idle power with each level's sign-off extraction, slow corner: base 10.8%, ECO 1 11.1%, ECO 2 11.1% of full load"
+eco1-03,5d9851d,eco,0.505,0.000,0.069,0,0,631901,38900,"second form of the false-page guard, record runs/eco1-02.rst: thresholds load from the read word, 24 new registers all on their own gates' leaves, 129 cells added (after the fan-out fix of becc9f2), 0 moved; proved equivalent by the equivalence checker; partial sign-off setup +0.422 ns"
+eco2-04,85ea1a9,eco,0.466,0.000,0.069,0,0,633746,39012,"burst erasure on the second ECO 1, record runs/eco2-02.rst: 138 cells added, 26 removed, 0 moved, 11 registers on their own gates' leaves; proved equivalent; mutants 26 of 30 after the TSC write added to the config case"
+signoff-03,1734b7f,signoff,0.364,0.000,0.057,0,0,633746,39012,"make signoff SIGNOFF_ARGS=--record from a clean checkout, 6079 s: SIGNOFF PASS at base (setup +1.153), ECO 1 (+0.422) and ECO 2 (+0.364); hold +0.057/+0.058/+0.058; idle power 10.8/10.9/10.9%; skew 0.311/0.385/0.557 ns; views within 1.7 ps; figures of ECO 2 in the columns"
+release-01,1734b7f,release,0.364,0.000,0.057,0,0,633746,39012,"signoff run --release on each level of the signoff-03 build, 4 threads: SIGNOFF PASS pchd-base 30 passed, pchd-eco1 31, pchd-eco2 31; record 22 of 22 at each; DRC main rules only, as at a release of over 10,000 cells"

@@ -26,19 +26,19 @@ pchd-eco1,bench_equalize_cycles,214
 pchd-eco1,bench_idle_end_ns,50812
 pchd-eco1,bench_idle_start_ns,812
 pchd-eco1,bench_input_stall_cycles,0
-pchd-eco1,cell_area_um2,632953
+pchd-eco1,cell_area_um2,631901
 pchd-eco1,core_area_um2,1.8273e+06
 pchd-eco1,die_area_um2,1.88755e+06
-pchd-eco1,excepted_endpoints,9462
+pchd-eco1,excepted_endpoints,9436
 pchd-eco1,exceptions,26
-pchd-eco1,hold_slack_ns,0.058936
+pchd-eco1,hold_slack_ns,0.058044
 pchd-eco1,max_delays_ns,7.299
 pchd-eco1,period_ns,7.299
-pchd-eco1,power_mw,10.2498
-pchd-eco1,setup_slack_ns,0.732405
-pchd-eco1,synth_cells,33491
-pchd-eco1,timed_endpoints,28944
-pchd-eco1,wire_length_um,2.07399e+06
+pchd-eco1,power_mw,10.2321
+pchd-eco1,setup_slack_ns,0.421696
+pchd-eco1,synth_cells,33266
+pchd-eco1,timed_endpoints,28866
+pchd-eco1,wire_length_um,2.08847e+06
 pchd-eco2,bench_cycles,19729
 pchd-eco2,bench_decode_cycles,465
 pchd-eco2,bench_decode_latency,699
@@ -46,16 +46,16 @@ pchd-eco2,bench_equalize_cycles,214
 pchd-eco2,bench_idle_end_ns,50812
 pchd-eco2,bench_idle_start_ns,812
 pchd-eco2,bench_input_stall_cycles,0
-pchd-eco2,cell_area_um2,634735
+pchd-eco2,cell_area_um2,633746
 pchd-eco2,core_area_um2,1.8273e+06
 pchd-eco2,die_area_um2,1.88755e+06
-pchd-eco2,excepted_endpoints,9484
+pchd-eco2,excepted_endpoints,9458
 pchd-eco2,exceptions,26
-pchd-eco2,hold_slack_ns,0.058943
+pchd-eco2,hold_slack_ns,0.058008
 pchd-eco2,max_delays_ns,7.299
 pchd-eco2,period_ns,7.299
-pchd-eco2,power_mw,10.2596
-pchd-eco2,setup_slack_ns,0.919496
-pchd-eco2,synth_cells,33418
-pchd-eco2,timed_endpoints,29010
-pchd-eco2,wire_length_um,2.0989e+06
+pchd-eco2,power_mw,10.2466
+pchd-eco2,setup_slack_ns,0.363713
+pchd-eco2,synth_cells,33529
+pchd-eco2,timed_endpoints,28932
+pchd-eco2,wire_length_um,2.11527e+06

@@ -1,0 +1,654 @@
+Whole sign-off of the three levels
+==================================
+
+``make signoff SIGNOFF_ARGS=--record`` was run once from a clean clone of commit
+``1734b7f``, with ``build/`` a link to an empty folder. It rebuilt the base from the RTL to
+GDS with its own checks, ran the whole sign-off command on it, took idle power with the
+run's parasitics, measured the clock tree and wrote and checked the hand-off views. It
+then did the same for ECO 1 on the base's routed database and for ECO 2 on ECO 1's, each
+after its equivalence proof, new-register check and scan shift. The layout stages used 4
+threads and the sign-off runs 8. The whole run took 6,079 s (101 minutes) and wrote
+``runs/signoff.csv``, which is committed unchanged.
+
+Wall time
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Base
+     - ECO 1
+     - ECO 2
+   * - Synthesis (the ECO netlist for an ECO)
+     - 10 s
+     - 22 s
+     - 21 s
+   * - Floorplan, scan, grid and placement with its checks
+     - 17 s
+     -
+     -
+   * - Clock tree, routing and GDS (the ECO script and GDS for an ECO)
+     - 67 s
+     - 22 s
+     - 21 s
+   * - Clock-tree check, picture
+     - 39 s
+     -
+     -
+   * - Equivalence, new-register check, scan shift, four-state reset, utilization
+     - 4 s
+     - 18 s, with the bad clock leaf
+     - 16 s
+   * - Bad-input checks
+     - 217 s
+     -
+     -
+   * - Sign-off run, of which DRC
+     - 1,578 s, 1,577 s
+     - 1,549 s, 1,548 s
+     - 1,588 s, 1,587 s
+   * - Idle power with parasitics
+     - 235 s
+     - 308 s
+     - 275 s
+   * - Clock tree with parasitics, views and their check
+     - 24 s
+     - 23 s
+     - 25 s
+
+The sign-off runs' checks overlap, and DRC, which starts first, ends last, so the run takes
+about as long as DRC.
+
+Sign-off report lines
+---------------------
+
+.. code-block:: text
+
+   SIGNOFF PASS pchd-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS pchd-eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS pchd-eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Every check of each level passed: lock, design, size, bench, structure, placement,
+antenna, crossings, grid, equiv, coverage, parasitics, electrical, corners, slack, macros,
+clocks, exceptions, constrained, sdc, routing, power, ir, gatesim, lvs, mutants, rtl,
+drc and goals, and frozen at the ECO levels (clock tree, placement, pins, pin order,
+outline, TopMetal1 and TopVia1 against the level before, with 24 and 11 new sinks and 26
+removed cells allowed). The goals include the locked outline, 1,887,553 um2 at every
+level. Record was not applicable because these runs wrote it. Excerpt of the ECO 2 run:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed
+         note: clock_tree: frozen.except allows 11 changes
+         note: placement: frozen.except allows 26 changes
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        7 of 7 items passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO 1
+     - ECO 2
+   * - Setup slack, slow corner, functional / shift
+     - +1.153 / +2.260 ns
+     - +0.422 / +2.160 ns
+     - +0.364 / +2.114 ns
+   * - Hold slack, fast corner
+     - +0.057 ns
+     - +0.058 ns
+     - +0.058 ns
+   * - Mean clock arrival and skew at the registers, clk_core, slow (sign-off)
+     - 1.566, 0.176 ns
+     - 1.588, 0.245 ns
+     - 1.591, 0.528 ns
+   * - Port skew
+     - 0.044 ns
+     - 0.048 ns
+     - 0.051 ns
+   * - Static IR drop, worst rail
+     - 0.286 mV (0.024%)
+     - 0.304 mV (0.025%)
+     - 0.305 mV (0.025%)
+   * - Workload power, typical corner
+     - 10.19 mW
+     - 10.23 mW
+     - 10.25 mW
+   * - Logic cells, placed cells
+     - 31,950, 38,771
+     - 31,970, 38,900
+     - 32,179, 39,012
+   * - Cells added, moved, removed
+     -
+     - 129, 0, 0
+     - 138, 0, 26
+   * - Mutants caught, all / control
+     - 86.7% / 95%
+     - 86.7% / 95%
+     - 86.7% / 95%
+   * - Coverage, lines / branches
+     - 98.7% / 96.8%
+     - 98.7% / 96.8%
+     - 98.7% / 96.8%
+   * - Equalization, attempt, largest decode latency
+     - 214, 465, 950 cycles
+     - 214, 465, 950
+     - 214, 465, 950
+
+Project checks
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base
+     - ECO 1
+     - ECO 2
+   * - Scan shift, 8 chains, no mismatch
+     - 4,571 flops
+     - 4,595
+     - 4,606
+   * - Four-state reset, no unknown control output (RTL and netlist)
+     - pass
+     - pass
+     - pass
+   * - Utilization, final layout
+     - 52.7% (45.9% at floorplan)
+     - 52.8%
+     - 52.9%
+   * - Insertion delay and skew, clk_core, slow, every sink (limits 2.7 and 0.6 ns)
+     - 1.764, 0.311 ns
+     - 1.857, 0.385 ns
+     - 1.869, 0.557 ns
+   * - Free sink slots, configuration gate / sequencer gate
+     - 28 / 24
+     - 12 / 24
+     - 4 / 22
+   * - Idle power, slow corner, with parasitics (limit 15%)
+     - 10.8%
+     - 10.9%
+     - 10.9%
+   * - New registers off a gate's leaf
+     -
+     - 0 of 24
+     - 0 of 11
+   * - Liberty views against the flat block, 148 checks a corner (limit 5 ps)
+     - 1.7 ps at most
+     - 1.7 ps
+     - 1.7 ps
+
+Each bad input failed as it should: the hand-made bad clock tree, the bad floorplan, scan
+chains with a tied scan input and a tied scan enable, a netlist whose ``rf_ctrl`` has no
+reset, a netlist with every unit gate open (idle power 90.8%), a floorplan of macros alone,
+ECO 1 with ``page_thr[0]`` moved to a free-running leaf, and at each level a copy of the
+slow Liberty view with ``blk_ready`` shifted by 20 ps.
+
+The clock-tree figures count every sink with the macros' clock pins, on late arrivals, so
+their skew is larger than the sign-off's figure at the registers. At ECO 2 the earliest
+sink is the new ``u_seq.last_equalized[0]``, at 1.312 ns, which the script hung on a net of
+the sequencer's gate that otherwise drives only clock gates. That leaves 0.043 ns of the
+0.6 ns skew limit. The sign-off clocks check passed on it.
+
+Worst paths
+-----------
+
+The five worst endpoints of each level, from the sign-off run's own timing tables, as
+``python3 scripts/worst_paths.py base=build/signoff/pchd-base eco1=build/signoff/eco1
+eco2=build/signoff/eco2`` writes them. Setup includes the recovery checks and hold the
+removal checks, as sign-off's slack does. The script exits 1 when a table is missing or
+holds no slack of the kind asked, as it did on a folder that does not exist.
+
+
+**base, setup, func mode, slow_1p08V_125C**
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Check
+     - Slack (ns)
+   * - ``u_bbuf0.u_mem/B_DOUT[28]``
+     - ``u_bbuf0.rd_data[28]$_DFFE_PP0P_/D``
+     - setup
+     - 1.153
+   * - ``u_bbuf0.u_mem/B_DOUT[26]``
+     - ``u_bbuf0.rd_data[26]$_DFFE_PP0P_/D``
+     - setup
+     - 1.156
+   * - ``u_bbuf0.u_mem/B_DOUT[29]``
+     - ``u_bbuf0.rd_data[29]$_DFFE_PP0P_/D``
+     - setup
+     - 1.157
+   * - ``u_bbuf0.u_mem/B_DOUT[31]``
+     - ``u_bbuf0.rd_data[31]$_DFFE_PP0P_/D``
+     - setup
+     - 1.157
+   * - ``u_bbuf0.u_mem/B_DOUT[3]``
+     - ``u_bbuf0.rd_data[3]$_DFFE_PP0P_/D``
+     - setup
+     - 1.157
+
+**base, setup, shift mode, slow_1p08V_125C**
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Check
+     - Slack (ns)
+   * - ``core_rst_n``
+     - ``u_sbank1.rd_pending$_DFF_PP0_/RESET_B``
+     - recovery
+     - 2.260
+   * - ``core_rst_n``
+     - ``u_sova.metric[9][9]$_DFF_PP1_/RESET_B``
+     - recovery
+     - 2.270
+   * - ``core_rst_n``
+     - ``u_sova.difference[5][0]$_DFF_PP0_/RESET_B``
+     - recovery
+     - 2.271
+   * - ``core_rst_n``
+     - ``u_sova.decision[4]$_DFF_PP0_/RESET_B``
+     - recovery
+     - 2.271
+   * - ``core_rst_n``
+     - ``u_sova.difference[5][3]$_DFF_PP0_/RESET_B``
+     - recovery
+     - 2.271
+
+**base, hold, func mode, fast_1p32V_m40C**
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Check
+     - Slack (ns)
+   * - ``u_fe_if.word[0]$_DFFE_PP0P_/Q``
+     - ``u_bbuf0.u_mem/A_DIN[0]``
+     - hold
+     - 0.057
+   * - ``u_fe_if.word[15]$_DFFE_PP0P_/Q``
+     - ``u_bbuf1.u_mem/A_DIN[15]``
+     - hold
+     - 0.066
+   * - ``u_fe_if.word[8]$_DFFE_PP0P_/Q``
+     - ``u_bbuf1.u_mem/A_DIN[8]``
+     - hold
+     - 0.069
+   * - ``u_fe_if.count[3]$_DFFE_PP0P_/Q``
+     - ``u_bbuf0.u_mem/A_ADDR[3]``
+     - hold
+     - 0.073
+   * - ``u_fe_if.word[2]$_DFFE_PP0P_/Q``
+     - ``u_bbuf1.u_mem/A_DIN[2]``
+     - hold
+     - 0.077
+
+**base, hold, shift mode, fast_1p32V_m40C**
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Check
+     - Slack (ns)
+   * - ``u_fe_if.word[0]$_DFFE_PP0P_/Q``
+     - ``u_bbuf0.u_mem/A_DIN[0]``
+     - hold
+     - 0.057
+   * - ``u_fe_if.word[15]$_DFFE_PP0P_/Q``
+     - ``u_bbuf1.u_mem/A_DIN[15]``
+     - hold
+     - 0.066
+   * - ``u_fe_if.word[8]$_DFFE_PP0P_/Q``
+     - ``u_bbuf1.u_mem/A_DIN[8]``
+     - hold
+     - 0.069
+   * - ``u_fe_if.count[3]$_DFFE_PP0P_/Q``
+     - ``u_bbuf0.u_mem/A_ADDR[3]``
+     - hold
+     - 0.073
+   * - ``u_fe_if.word[2]$_DFFE_PP0P_/Q``
+     - ``u_bbuf1.u_mem/A_DIN[2]``
+     - hold
+     - 0.077
+
+**eco1, setup, func mode, slow_1p08V_125C**
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Check
+     - Slack (ns)
+   * - ``u_cfg.page_thr[3]$_DFFE_PP1P_/Q``
+     - ``u_seq.eq_pos[1]$_DFFE_PP0P_/D``
+     - setup
+     - 0.422
+   * - ``u_cfg.page_thr[3]$_DFFE_PP1P_/Q``
+     - ``u_seq.eq_count[7]$_DFFE_PP0P_/D``
+     - setup
+     - 0.444
+   * - ``u_cfg.page_thr[3]$_DFFE_PP1P_/Q``
+     - ``u_seq.eq_count[2]$_DFFE_PP0P_/D``
+     - setup
+     - 0.451
+   * - ``u_cfg.page_thr[3]$_DFFE_PP1P_/Q``
+     - ``u_seq.eq_count[5]$_DFFE_PP0P_/D``
+     - setup
+     - 0.452
+   * - ``u_cfg.page_thr[3]$_DFFE_PP1P_/Q``
+     - ``u_seq.eq_count[3]$_DFFE_PP0P_/D``
+     - setup
+     - 0.458
+
+**eco1, setup, shift mode, slow_1p08V_125C**
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Check
+     - Slack (ns)
+   * - ``core_rst_n``
+     - ``u_sbank1.rd_pending$_DFF_PP0_/RESET_B``
+     - recovery
+     - 2.160
+   * - ``core_rst_n``
+     - ``u_sova.metric[9][9]$_DFF_PP1_/RESET_B``
+     - recovery
+     - 2.167
+   * - ``core_rst_n``
+     - ``u_sova.decision[4]$_DFF_PP0_/RESET_B``
+     - recovery
+     - 2.167
+   * - ``core_rst_n``
+     - ``u_sova.difference[4][4]$_DFF_PP0_/RESET_B``
+     - recovery
+     - 2.167
+   * - ``core_rst_n``
+     - ``u_sova.difference[5][0]$_DFF_PP0_/RESET_B``
+     - recovery
+     - 2.170
+
+**eco1, hold, func mode, fast_1p32V_m40C**
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Check
+     - Slack (ns)
+   * - ``u_fe_if.word[0]$_DFFE_PP0P_/Q``
+     - ``u_bbuf0.u_mem/A_DIN[0]``
+     - hold
+     - 0.058
+   * - ``u_fe_if.word[15]$_DFFE_PP0P_/Q``
+     - ``u_bbuf1.u_mem/A_DIN[15]``
+     - hold
+     - 0.066
+   * - ``u_fe_if.word[8]$_DFFE_PP0P_/Q``
+     - ``u_bbuf1.u_mem/A_DIN[8]``
+     - hold
+     - 0.068
+   * - ``u_fe_if.word[2]$_DFFE_PP0P_/Q``
+     - ``u_bbuf1.u_mem/A_DIN[2]``
+     - hold
+     - 0.071
+   * - ``u_fe_if.count[3]$_DFFE_PP0P_/Q``
+     - ``u_bbuf0.u_mem/A_ADDR[3]``
+     - hold
+     - 0.073
+
+**eco1, hold, shift mode, fast_1p32V_m40C**
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Check
+     - Slack (ns)
+   * - ``u_fe_if.word[0]$_DFFE_PP0P_/Q``
+     - ``u_bbuf0.u_mem/A_DIN[0]``
+     - hold
+     - 0.058
+   * - ``u_fe_if.word[15]$_DFFE_PP0P_/Q``
+     - ``u_bbuf1.u_mem/A_DIN[15]``
+     - hold
+     - 0.066
+   * - ``u_fe_if.word[8]$_DFFE_PP0P_/Q``
+     - ``u_bbuf1.u_mem/A_DIN[8]``
+     - hold
+     - 0.068
+   * - ``u_fe_if.word[2]$_DFFE_PP0P_/Q``
+     - ``u_bbuf1.u_mem/A_DIN[2]``
+     - hold
+     - 0.071
+   * - ``u_fe_if.count[3]$_DFFE_PP0P_/Q``
+     - ``u_bbuf0.u_mem/A_ADDR[3]``
+     - hold
+     - 0.073
+
+**eco2, setup, func mode, slow_1p08V_125C**
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Check
+     - Slack (ns)
+   * - ``u_cfg.page_thr[3]$_DFFE_PP1P_/Q``
+     - ``u_seq.eq_pos[1]$_DFFE_PP0P_/D``
+     - setup
+     - 0.364
+   * - ``u_cfg.page_thr[3]$_DFFE_PP1P_/Q``
+     - ``u_seq.eq_count[7]$_DFFE_PP0P_/D``
+     - setup
+     - 0.375
+   * - ``u_cfg.page_thr[3]$_DFFE_PP1P_/Q``
+     - ``u_seq.eq_count[2]$_DFFE_PP0P_/D``
+     - setup
+     - 0.382
+   * - ``u_cfg.page_thr[3]$_DFFE_PP1P_/Q``
+     - ``u_seq.eq_count[5]$_DFFE_PP0P_/D``
+     - setup
+     - 0.383
+   * - ``u_cfg.page_thr[3]$_DFFE_PP1P_/Q``
+     - ``u_seq.eq_count[3]$_DFFE_PP0P_/D``
+     - setup
+     - 0.389
+
+**eco2, setup, shift mode, slow_1p08V_125C**
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Check
+     - Slack (ns)
+   * - ``core_rst_n``
+     - ``u_sbank1.rd_pending$_DFF_PP0_/RESET_B``
+     - recovery
+     - 2.114
+   * - ``core_rst_n``
+     - ``u_sova.metric[9][9]$_DFF_PP1_/RESET_B``
+     - recovery
+     - 2.121
+   * - ``core_rst_n``
+     - ``u_sova.decision[4]$_DFF_PP0_/RESET_B``
+     - recovery
+     - 2.121
+   * - ``core_rst_n``
+     - ``u_sova.difference[4][4]$_DFF_PP0_/RESET_B``
+     - recovery
+     - 2.122
+   * - ``core_rst_n``
+     - ``u_sova.difference[5][0]$_DFF_PP0_/RESET_B``
+     - recovery
+     - 2.125
+
+**eco2, hold, func mode, fast_1p32V_m40C**
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Check
+     - Slack (ns)
+   * - ``u_fe_if.word[0]$_DFFE_PP0P_/Q``
+     - ``u_bbuf0.u_mem/A_DIN[0]``
+     - hold
+     - 0.058
+   * - ``u_fe_if.word[15]$_DFFE_PP0P_/Q``
+     - ``u_bbuf1.u_mem/A_DIN[15]``
+     - hold
+     - 0.066
+   * - ``u_fe_if.word[8]$_DFFE_PP0P_/Q``
+     - ``u_bbuf1.u_mem/A_DIN[8]``
+     - hold
+     - 0.068
+   * - ``u_fe_if.word[2]$_DFFE_PP0P_/Q``
+     - ``u_bbuf1.u_mem/A_DIN[2]``
+     - hold
+     - 0.071
+   * - ``u_fe_if.count[3]$_DFFE_PP0P_/Q``
+     - ``u_bbuf0.u_mem/A_ADDR[3]``
+     - hold
+     - 0.073
+
+**eco2, hold, shift mode, fast_1p32V_m40C**
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Check
+     - Slack (ns)
+   * - ``u_fe_if.word[0]$_DFFE_PP0P_/Q``
+     - ``u_bbuf0.u_mem/A_DIN[0]``
+     - hold
+     - 0.058
+   * - ``u_fe_if.word[15]$_DFFE_PP0P_/Q``
+     - ``u_bbuf1.u_mem/A_DIN[15]``
+     - hold
+     - 0.066
+   * - ``u_fe_if.word[8]$_DFFE_PP0P_/Q``
+     - ``u_bbuf1.u_mem/A_DIN[8]``
+     - hold
+     - 0.068
+   * - ``u_fe_if.word[2]$_DFFE_PP0P_/Q``
+     - ``u_bbuf1.u_mem/A_DIN[2]``
+     - hold
+     - 0.071
+   * - ``u_fe_if.count[3]$_DFFE_PP0P_/Q``
+     - ``u_bbuf0.u_mem/A_ADDR[3]``
+     - hold
+     - 0.073
+
+What limits them:
+
+* Base, functional setup: the burst buffers' read data into their capture registers. The
+  SRAM's clock-to-output at the slow corner is 5.57 ns of the 7.3 ns period, and the
+  capture registers sit beside the macro, so no wire is left to shorten.
+* ECO 1 and ECO 2, functional setup: ``PAGE_THR`` bit 3 through the metric compare and the
+  guard to the sequencer's next state. The register sits on the configuration gate's
+  leaves in the west, drives 158 fF of wire with 0.72 ns, and the compare runs as a chain
+  of 14 single-strength gates that the ECO copied, one of which drives 55 fF. At ECO 2 the
+  sequencer's patched next-state logic adds 0.06 ns.
+* Shift setup at every level: ``core_rst_n`` through the test bypass of the reset
+  synchronizer (a ``mux2``) and the reset buffer tree to the far registers of the
+  soft-output estimator and bank 1. The path takes 4.8 ns against the reset ports'
+  7.299 ns maximum delay less the recovery time.
+* Hold at the fast corner, both modes: the front end's write data and address into the
+  burst buffers' write port. The SRAM's hold time is 0.33 ns at the fast corner, and the
+  flow's hold repair stopped at its margin, so 0.057 ns is left over the 50 ps
+  uncertainty.
+
+Against the separate runs
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base, ``runs/signoff-02.rst`` / now
+     - ECO 1, ``runs/eco1-01.rst`` / now
+     - ECO 2, ``runs/eco2-01.rst`` / now
+   * - Verdict
+     - PASS / PASS
+     - PASS / PASS
+     - PASS / PASS
+   * - Setup, functional, slow
+     - +1.153 / +1.153 ns
+     - +0.732 / +0.422 ns
+     - +0.919 / +0.364 ns
+   * - Hold, fast
+     - +0.057 / +0.057 ns
+     - +0.059 / +0.058 ns
+     - +0.059 / +0.058 ns
+   * - Cells added, moved, removed
+     -
+     - 147, 0, 0 / 129, 0, 0
+     - 144, 0, 32 / 138, 0, 26
+   * - New registers off a gate's leaf
+     -
+     - 5 of 37 / 0 of 24
+     - 0 of 11 / 0 of 11
+   * - Idle power
+     - 10.8% / 10.8%
+     - 11.1% / 10.9%
+     - 11.1% / 10.9%
+   * - Mutants caught
+     - 26 / 26 of 30
+     - 26 / 26
+     - 26 / 26
+
+The base is the same to the last digit, since nothing that builds it changed. The ECO
+levels differ because ECO 1 now loads the thresholds from the read word
+(``runs/eco1-02.rst``, ``runs/eco2-02.rst``): fewer cells and registers, every new register
+on a gated leaf, and less setup margin, which the ``PAGE_THR`` compare now sets.
+
+Release runs
+------------
+
+``signoff run signoff/pchd.toml --release`` (with ``-D variant=eco1`` or ``eco2``) was
+run on each level in the same clone after its sign-off run, with 4 threads and its own
+``--out``. The base's ran beside ECO 1's sign-off run, and ECO 1's beside ECO 2's.
+
+.. code-block:: text
+
+   SIGNOFF PASS pchd-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pchd-eco1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS pchd-eco2: 31 passed; not applicable: rebuilt, levels, faults
+
+They took 1,285, 1,425 and 1,304 s. Each compared its figures with the committed
+``runs/signoff.csv`` (record, 22 of 22 items passed at every level), and the DRC ran the
+kit's main rules only, as the command does at the release of a block of over 10,000
+cells. Nothing was open at a release bar, so nothing was fixed or listed after them.
+
+Not checked
+-----------
+
+DRC density was not checked, the SRAMs are black boxes to DRC and LVS, and equivalence
+takes an x of the RTL as any value. The Liberty views were checked with ideal port slews
+on the functional mode only. The four mutants that survive at every level cannot show at
+the ports. The release runs leave out the kit's extra DRC rules, as the sign-off command
+does for a release of over 10,000 cells; the whole runs above included them.
