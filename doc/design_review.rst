@@ -143,10 +143,13 @@ shows the fix. Severity is that of the fault in the plan as reviewed.
      - The base drops the configuration data bits 15 to 3 and the buffer read bits that
        carry them, because no base register reads them, so the false-page threshold
        has no data to load, and their gates have too few free slots.
-     - Not changed in the base, which is frozen. ECO 1 adds the 21 missing registers,
-       8 of them on the packet reader's leaves or free-running leaves with an enable
-       multiplexer.
-     - ECO 1 sign-off (147 cells added, frozen passed)
+     - Not changed in the base, which is frozen. ECO 1 loads ``PAGE_THR`` and
+       ``ERASE_THR`` from the read word one cycle ahead of the write stage and opens the
+       configuration gate in that cycle too, so it needs only the 8 buffer read bits,
+       which fit their own gates' leaves. The first form added the 13 data bits as
+       well, 5 of them on free-running leaves.
+     - ``make eco1-registers`` (24 new registers, none off a gate's leaf), ``fe_reset``
+       (a word in flight at a clk_fe reset), ECO 1 sign-off
    * - 17
      - medium
      - Erasing a weak burst at position 3 clears bit 3 of the attempt's mask, which the

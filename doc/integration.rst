@@ -22,24 +22,22 @@ Levels
    * - ``base``
      - the frozen RTL
      - ``build/flow/final.*``
-     - ``signoff run signoff/pchd.toml --only clocks,ir,parasitics`` on the layout
-       signed off in ``runs/signoff-02.rst``, whose folder was not kept. These checks
-       gave that run's figures again.
+     - the whole ``make signoff`` run of ``runs/signoff-03.rst``, commit ``1734b7f``
    * - ``eco1``
      - the base with the false-page guard
      - ``build/eco1/final.*``
-     - the whole sign-off run with ``--record`` in ``runs/eco1-01.rst``
+     - the same run
    * - ``eco2``
      - the base with both ECOs, which is the B1 stepping
      - ``build/eco2/final.*``
-     - the whole sign-off run with ``--record`` in ``runs/eco2-01.rst``
+     - the same run
 
-The clock tree figures below come from ``scripts/clock_tree.tcl`` on each level's
-``final.odb`` with the slow or fast SPEF of the same run, run in the layout tool as
-``make clock_tree`` does, with the variables ``CLOCK_LAYOUT``, ``CLOCK_CORNER`` and
-``CLOCK_SPEF`` set. The scan figures come from ``scripts/scan_shift.py`` on each level's
-``final.v``. To refresh this page after a new run, repeat these commands and replace the
-numbers in the tables.
+That run rebuilt every level from a clean checkout and signed each off, and the release
+run of the sign-off command passed at each level on the same build. The mean arrivals
+come from each level's sign-off run. The clock-tree figures come from the level's views,
+which read the same run's parasitics (``build/views/<level>/arrival.txt``), and at the
+slow corner equal those of ``make clock-tree-level``. The scan figures come from
+``scripts/scan_shift.py`` on each level's ``final.v`` in that run.
 
 Clocks and resets
 -----------------
@@ -71,19 +69,19 @@ clock gates are left out, as sign-off counts it. The figures are the same in bot
      - 0.484
      - 0.326
    * - eco1
-     - 1.573
-     - 0.993
-     - 0.666
-     - 0.772
-     - 0.485
+     - 1.588
+     - 1.003
+     - 0.672
+     - 0.771
+     - 0.484
      - 0.326
    * - eco2
-     - 1.575
-     - 0.995
-     - 0.667
-     - 0.774
-     - 0.486
-     - 0.327
+     - 1.591
+     - 1.005
+     - 0.673
+     - 0.771
+     - 0.485
+     - 0.326
 
 The tree of ``clk_core`` must stay within 2.7 ns of insertion delay and 0.6 ns of skew
 at the slow corner, so that the top can balance it with the DSP domain. Both are taken
@@ -106,22 +104,25 @@ derate. Insertion delay is the latest arrival, and skew is the latest less the e
      - 0.752
      - 0.123
    * - eco1
-     - 4,553
-     - 1.833
-     - 0.512
-     - 0.769
-     - 0.217
+     - 4,540
+     - 1.857
+     - 0.385
+     - 0.778
+     - 0.141
    * - eco2
-     - 4,564
-     - 1.838
-     - 0.517
-     - 0.770
-     - 0.218
+     - 4,551
+     - 1.869
+     - 0.557
+     - 0.783
+     - 0.234
 
 The ECOs added their registers to existing leaves without touching the tree, so the
-skew grew with them, and at ``eco2`` it keeps 0.083 ns of margin. Note that ``make clock_tree`` on the
-base reads the flow's own extraction and gave 1.680 and 0.326 ns
-(``runs/checks-01.rst``).
+skew grew with them. At ``eco2`` it keeps 0.043 ns of margin, because ECO 2 hung
+``u_seq.last_equalized[0]`` on a net of the sequencer's gate that otherwise drives only
+the gates below it, so that register is clocked 0.16 ns before any other. The latest sink
+at every ECO level is a ``PAGE_THR`` register on the configuration gate's leaves. Note
+that ``make clock_tree`` on the base reads the flow's own extraction and gave 1.680 and
+0.326 ns.
 
 Port budgets
 ------------
@@ -175,7 +176,7 @@ scheduler sits across the die. Their 3.6 ns is counted from the same mean arriva
 every other budget, and the sign-off clocks check holds each register on a port path
 within 0.5 ns of that mean on ``clk_core`` (1.154 ns on ``clk_fe``). The block's own
 timing covers that distance, so the top sees only the mean. The farthest port register
-stood 0.044 ns from the mean in the base, and 0.047 and 0.049 ns with the ECOs, over both
+stood 0.044 ns from the mean in the base, and 0.048 and 0.051 ns with the ECOs, over both
 modes and every corner.
 
 A decode attempt ends within 1,200 ``clk_core`` cycles of the last sample of the burst
@@ -210,20 +211,19 @@ your grid feeds every strap.
      - 0.286 mV
      - 0.024%
    * - eco1
-     - 10.25 mW
-     - 0.249 mV
-     - 0.288 mV
-     - 0.024%
+     - 10.23 mW
+     - 0.254 mV
+     - 0.304 mV
+     - 0.025%
    * - eco2
-     - 10.26 mW
-     - 0.249 mV
-     - 0.288 mV
-     - 0.024%
+     - 10.25 mW
+     - 0.257 mV
+     - 0.305 mV
+     - 0.025%
 
-The block's share is therefore 0.29 mV, and the top level may take the rest, 2.97%
-(35.7 mV), for its drop from the bumps to the block's straps. If your grid reaches fewer
-straps than all 33 of a rail, the block's drop will be higher than given here. The base
-workload power is that of ``runs/signoff-02.rst``.
+The block's share is therefore at most 0.31 mV, and the top level may take the rest,
+2.97% (35.7 mV), for its drop from the bumps to the block's straps. If your grid reaches fewer
+straps than all 33 of a rail, the block's drop will be higher than given here.
 
 Scan and memory test
 --------------------
@@ -247,23 +247,23 @@ first flop by an AND gate with ``scan_en``.
    * - 0
      - ``clk_core``
      - 645
-     - 659
-     - 659
+     - 649
+     - 650
    * - 1
      - ``clk_core``
      - 644
-     - 651
-     - 654
+     - 644
+     - 649
    * - 2
      - ``clk_core``
      - 644
-     - 655
-     - 663
+     - 660
+     - 665
    * - 3
      - ``clk_core``
      - 644
-     - 645
-     - 645
+     - 644
+     - 644
    * - 4
      - ``clk_core``
      - 644
@@ -287,8 +287,8 @@ first flop by an AND gate with ``scan_en``.
    * - All
      -
      - 4,571
-     - 4,608
-     - 4,619
+     - 4,595
+     - 4,606
 
 Every register is on a chain, and a shift through every chain showed no mismatch at
 every level. The ECOs inserted their registers into the chains, so take the order from
@@ -303,7 +303,7 @@ Stepping
 
 The three levels have the same pins, sides, layers and positions, since the ECOs kept
 pins and pin order frozen. The pin table below is the same when it is written from each
-level's DEF. The budgets are the same too, and the mean arrivals move by at most 9 ps.
+level's DEF. The budgets are the same too, and the mean arrival of ``clk_core`` moves by at most 25 ps.
 What differs is logic behind the configuration registers and the result record.
 
 .. list-table:: Configuration registers
@@ -405,23 +405,28 @@ level from that level's folder.
      - the abstract
    * - ``pchd.v``
      - the routed netlist
-   * - ``pchd.spef``
-     - the extracted parasitics, for every corner
+   * - ``pchd_slow.spef``, ``pchd_typ.spef``, ``pchd_fast.spef``
+     - the parasitics that the level's sign-off run extracted at each corner
    * - ``pchd_slow.lib``, ``pchd_typ.lib``, ``pchd_fast.lib``
      - the timing views, one corner a session and without driving cells
    * - ``pchd_func_<corner>.sdc``, ``pchd_shift_<corner>.sdc``
      - standalone constraints of each mode at each corner, with the port delays as
        numbers counted from the clock at the port
    * - ``arrival.txt``
-     - the mean arrivals, insertion delay and skew that the view flow measured
+     - the mean arrivals, insertion delay and skew that the view flow measured with
+       those parasitics
 
 The standalone constraints need no helper script. Each input delay there is the budget
 plus the mean arrival of that corner, and each output delay the budget less it, as
-their comments say. Their arrivals come from the views' own extraction rather than from
-sign-off's, and ``arrival.txt`` lists them. For the base they lie below sign-off's by
-0.070 ns at the slow corner and 0.019 ns at the fast corner (1.496 against 1.566 ns,
-and 0.645 against 0.664 ns). The port budgets were signed off against the figures in
-Clocks and resets.
+their comments say. The arrivals are measured on the sign-off run's parasitics and equal
+the figures in Clocks and resets for ``clk_core`` to the picosecond. For ``clk_fe`` they
+are 6 ps lower (0.765 against 0.771 ns at the slow corner), since the views measure the
+same registers on the routed database with their own reading of the constraints. Each
+Liberty view was checked against the flat routed block at its corner, on the setup,
+hold and clock-to-output of every port of the west, east and radio interfaces, and no
+difference exceeded 5 ps (``runs/signoff-03.rst``). The check in OpenSTA instead of the
+router's timer gives the view up to 30 ps less hold slack on ``smp_valid`` than the flat
+block (``runs/views-01.rst``), which is on the safe side.
 
 What was not checked
 --------------------
@@ -435,16 +440,19 @@ What was not checked
 * The IR drop is static, at the workload's average power. No dynamic drop was analysed.
 * Only functional and shift modes are timed. A capture cycle with ``test_mode`` at 1 has
   no constraints of its own.
-* The bench catches 26 of 30 mutants at every level (19 of 20 in control logic), in the
-  runs of ``runs/signoff-02.rst``, ``runs/eco1-01.rst`` and ``runs/eco2-01.rst``.
-* Hold margin at the fast corner is small, +0.057 ns in the base and +0.059 ns with the
-  ECOs in the same runs, and flat timing of the top with this block has not been run.
-* Idle power (10.8% of full load in the base, 11.1% with either ECO) leaves the SRAMs
-  out, and is taken at the slow corner (``runs/checks-01.rst``).
+* The bench catches 26 of 30 mutants at every level (19 of 20 in control logic). The
+  four survivors cannot show at the ports: lost resets of two always-written registers,
+  an inverted SRAM clock and extra reads of one soft-value bank.
+* Hold margin at the fast corner is small, +0.057 ns in the base and +0.058 ns with the
+  ECOs, and flat timing of the top with this block has not been run.
+* Idle power (10.8% of full load in the base, 10.9% with either ECO) leaves the SRAMs
+  out, and is taken at the slow corner with the sign-off run's parasitics.
 * After ECO 2 the leaves under the configuration gate keep 4 free sink slots of the 28
   that the base kept, and those under the sequencer's gate 22 of 24, so a further ECO
-  there has little room. ``scripts/clock_tree.tcl`` reports this as a fault on the ECO
-  layouts, since the reserve it checks belongs to the base.
+  there has little room. The clock-tree skew at ``eco2`` is 0.557 ns against the 0.6 ns
+  limit (see Clocks and resets).
+* Only the functional mode has Liberty views. The shift mode has its constraints only,
+  and the view check leaves out the scan, reset, ``scan_en`` and ``test_mode`` ports.
 
 Pins
 ----
