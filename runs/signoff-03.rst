@@ -181,6 +181,31 @@ Project checks
      - 1.7 ps
      - 1.7 ps
 
+The Liberty check compares the view with the flat routed block at the same corner, with
+the same standalone constraints and the sign-off run's SPEF, on setup, hold and
+clock-to-output of every west, east and radio port. The worst difference of each
+interface in the base at the slow corner (``make views-check LEVEL=base``):
+
+.. code-block:: text
+
+   interface      check      ports  worst port        flat ns    view ns  diff ps
+   west_samples   setup         35  smp_valid         18.4276    18.4259     -1.6
+   west_samples   hold          35  smp_data[31]       0.5260     0.5260      0.0
+   west_ready     late_out       1  smp_ready         19.6032    19.6024     -0.8
+   west_ready     early_out      1  smp_ready          0.4832     0.4831     -0.1
+   east_block     late_out      33  blk_data[0]        3.5703     3.5691     -1.2
+   east_block     early_out     33  blk_data[27]       0.2974     0.2974     -0.1
+   east_ready     setup          1  blk_ready          2.4471     2.4471     -0.0
+   east_ready     hold           1  blk_ready          0.8828     0.8828      0.0
+   radio_control  late_out       4  rf_ctrl[2]         2.7893     2.7886     -0.8
+   radio_control  early_out      4  rf_ctrl[1]         0.3751     0.3751      0.0
+   Liberty view check passed: 148 checks within 5 ps
+
+Every level and corner gave the same picture, with the largest difference 1.7 ps on
+``smp_valid`` setup at the typical corner. The tolerance of 5 ps is a tenth of the hold
+uncertainty and covers the interpolation between the view's table points
+(``runs/views-01.rst``).
+
 Each bad input failed as it should: the hand-made bad clock tree, the bad floorplan, scan
 chains with a tied scan input and a tied scan enable, a netlist whose ``rf_ctrl`` has no
 reset, a netlist with every unit gate open (idle power 90.8%), a floorplan of macros alone,
