@@ -594,6 +594,18 @@ proc eco_buffer_root {name} {
   return $name
 }
 
+# Tell a leaf that clocks registers from a net that only feeds the clock gates below it
+# A register on such a net is clocked a gate's delay ahead of every other register.
+proc register_leaf {leaf} {
+  foreach iterm [lindex $leaf 2] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential] && [$inst findITerm GCLK] eq "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Hang a new register on the nearest leaf of its gates with a free sink slot
 # Where those leaves are full, the register joins a leaf of the gate that clocks those gates,
 # which is open whenever they are, and holds its value through an enable multiplexer.
@@ -603,7 +615,7 @@ proc join_clock_leaf {inst gates limit} {
   set leaves {}
   foreach gate $gates {
     foreach leaf [gate_leaves $gate] {
-      if {[lindex $leaf 1] < $limit} {
+      if {[lindex $leaf 1] < $limit && [register_leaf $leaf]} {
         lappend leaves [lindex $leaf 0]
       }
     }
@@ -619,7 +631,7 @@ proc join_clock_leaf {inst gates limit} {
   set parents [register_gates_of_pin [$gate findITerm CLK]]
   foreach parent $parents {
     foreach leaf [gate_leaves $parent] {
-      if {[lindex $leaf 1] < $limit} {
+      if {[lindex $leaf 1] < $limit && [register_leaf $leaf]} {
         lappend leaves [lindex $leaf 0]
       }
     }

@@ -110,6 +110,19 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[string match "port *" $gate] || $gate eq "none" || [string match "* (*)" $gate]} {
     incr off_gate
   }
+
+  # Count a net that otherwise clocks only clock gates as no leaf
+  set registers 0
+  foreach iterm [$net getITerms] {
+    set other [$iterm getInst]
+    if {[$iterm isInputSignal] && $other ne $inst && [[$other getMaster] isSequential] && [$other findITerm GCLK] eq "NULL"} {
+      incr registers
+    }
+  }
+  if {$registers == 0 && [dict exists $before [$net getName]]} {
+    puts "[$inst getName] is on [$net getName], which clocks no other register"
+    incr off_gate
+  }
   lappend rows [list [string map {\\ ""} [$inst getName]] $gate [$driver getName] [$net getName] $slots [clock_sinks $net]]
 }
 
