@@ -71,3 +71,19 @@ registers (``u_bmu.bm``, ``u_chan_est.correlation_q``), bank 2's inverted clock,
 extra reads of soft-value bank 1, none of which the ports can show.
 
 The whole sign-off of this level is in the record of the whole ``make signoff`` run.
+
+Clock leaf
+----------
+
+The whole run of ``runs/signoff-03.rst`` showed the new ``u_seq.last_equalized[0]`` as the
+earliest sink of ``clk_core``, at 1.312 ns against 1.472 ns for any other sink, and the
+skew over every sink at 0.557 ns of the 0.6 ns limit. The script had hung it on
+``clknet_leaf_5__00246_``, a net of the sequencer's gate that drives only six clock gates,
+since that net had free slots. The register was on its own gate but a gate's delay ahead
+of every register it talks to. ``join_clock_leaf`` now takes only leaves that clock
+registers, and ``scripts/eco_registers.tcl`` fails on a new register whose net clocks no
+other register, which it did on that layout. Both ``last_equalized`` bits now sit on
+``clknet_leaf_12__00246_`` (8 sinks after), ECO 2 adds 137 cells, and a partial sign-off
+run (clocks, frozen, electrical, slack, equiv) passed with the sign-off skew at the
+registers down from 0.528 to 0.246 ns and setup at +0.373 ns. ECO 1 came out unchanged.
+Commit ``e459883``.

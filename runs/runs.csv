@@ -25,3 +25,5 @@ eco1-03,5d9851d,eco,0.505,0.000,0.069,0,0,631901,38900,"second form of the false
 eco2-04,85ea1a9,eco,0.466,0.000,0.069,0,0,633746,39012,"burst erasure on the second ECO 1, record runs/eco2-02.rst: 138 cells added, 26 removed, 0 moved, 11 registers on their own gates' leaves; proved equivalent; mutants 26 of 30 after the TSC write added to the config case"
 signoff-03,1734b7f,signoff,0.364,0.000,0.057,0,0,633746,39012,"make signoff SIGNOFF_ARGS=--record from a clean checkout, 6079 s: SIGNOFF PASS at base (setup +1.153), ECO 1 (+0.422) and ECO 2 (+0.364); hold +0.057/+0.058/+0.058; idle power 10.8/10.9/10.9%; skew 0.311/0.385/0.557 ns; views within 1.7 ps; figures of ECO 2 in the columns"
 release-01,1734b7f,release,0.364,0.000,0.057,0,0,633746,39012,"signoff run --release on each level of the signoff-03 build, 4 threads: SIGNOFF PASS pchd-base 30 passed, pchd-eco1 31, pchd-eco2 31; record 22 of 22 at each; DRC main rules only, as at a release of over 10,000 cells"
+signoff-04,e459883,signoff,0.373,0.000,0.057,0,0,633746,39011,"second make signoff SIGNOFF_ARGS=--record from a clean checkout, 6037 s, after ECO 2's registers moved to leaves that clock registers: SIGNOFF PASS at base (+1.153), ECO 1 (+0.422) and ECO 2 (+0.373); skew over every sink 0.311/0.385/0.391 ns; idle 10.8/10.9/10.9%; views within 1.7 ps; figures of ECO 2 in the columns"
+release-02,e459883,release,0.373,0.000,0.057,0,0,633746,39011,"signoff run --release on each level of the signoff-04 build, 4 threads: SIGNOFF PASS pchd-base 30 passed, pchd-eco1 31, pchd-eco2 31; record 22 of 22 at each; DRC main rules only, as at a release of over 10,000 cells"

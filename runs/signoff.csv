@@ -46,7 +46,7 @@ pchd-eco2,bench_equalize_cycles,214
 pchd-eco2,bench_idle_end_ns,50812
 pchd-eco2,bench_idle_start_ns,812
 pchd-eco2,bench_input_stall_cycles,0
-pchd-eco2,cell_area_um2,633746
+pchd-eco2,cell_area_um2,633730
 pchd-eco2,core_area_um2,1.8273e+06
 pchd-eco2,die_area_um2,1.88755e+06
 pchd-eco2,excepted_endpoints,9458
@@ -54,8 +54,8 @@ pchd-eco2,exceptions,26
 pchd-eco2,hold_slack_ns,0.058008
 pchd-eco2,max_delays_ns,7.299
 pchd-eco2,period_ns,7.299
-pchd-eco2,power_mw,10.2466
-pchd-eco2,setup_slack_ns,0.363713
+pchd-eco2,power_mw,10.2473
+pchd-eco2,setup_slack_ns,0.372947
 pchd-eco2,synth_cells,33529
 pchd-eco2,timed_endpoints,28932
-pchd-eco2,wire_length_um,2.11527e+06
+pchd-eco2,wire_length_um,2.11529e+06
