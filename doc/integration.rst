@@ -22,7 +22,7 @@ Levels
    * - ``base``
      - the frozen RTL
      - ``build/flow/final.*``
-     - the whole ``make signoff`` run of ``runs/signoff-03.rst``, commit ``1734b7f``
+     - the whole ``make signoff`` run of ``runs/signoff-04.rst``, commit ``e459883``
    * - ``eco1``
      - the base with the false-page guard
      - ``build/eco1/final.*``
@@ -76,9 +76,9 @@ clock gates are left out, as sign-off counts it. The figures are the same in bot
      - 0.484
      - 0.326
    * - eco2
-     - 1.591
-     - 1.005
-     - 0.673
+     - 1.592
+     - 1.006
+     - 0.674
      - 0.771
      - 0.485
      - 0.326
@@ -111,18 +111,16 @@ derate. Insertion delay is the latest arrival, and skew is the latest less the e
      - 0.141
    * - eco2
      - 4,551
-     - 1.869
-     - 0.557
-     - 0.783
-     - 0.234
+     - 1.872
+     - 0.391
+     - 0.784
+     - 0.144
 
 The ECOs added their registers to existing leaves without touching the tree, so the
-skew grew with them. At ``eco2`` it keeps 0.043 ns of margin, because ECO 2 hung
-``u_seq.last_equalized[0]`` on a net of the sequencer's gate that otherwise drives only
-the gates below it, so that register is clocked 0.16 ns before any other. The latest sink
-at every ECO level is a ``PAGE_THR`` register on the configuration gate's leaves. Note
-that ``make clock_tree`` on the base reads the flow's own extraction and gave 1.680 and
-0.326 ns.
+skew grew with them, and at ``eco2`` it keeps 0.209 ns of margin. The latest sink at every
+ECO level is a threshold register on the configuration gate's leaves, and the earliest a
+soft-value bank's clock pin. Note that ``make clock_tree`` on the base reads the flow's
+own extraction and gave 1.680 and 0.326 ns.
 
 Port budgets
 ------------
@@ -218,8 +216,8 @@ your grid feeds every strap.
    * - eco2
      - 10.25 mW
      - 0.257 mV
-     - 0.305 mV
-     - 0.025%
+     - 0.306 mV
+     - 0.026%
 
 The block's share is therefore at most 0.31 mV, and the top level may take the rest,
 2.97% (35.7 mV), for its drop from the bumps to the block's straps. If your grid reaches fewer
@@ -248,12 +246,12 @@ first flop by an AND gate with ``scan_en``.
      - ``clk_core``
      - 645
      - 649
-     - 650
+     - 649
    * - 1
      - ``clk_core``
      - 644
      - 644
-     - 649
+     - 650
    * - 2
      - ``clk_core``
      - 644
@@ -424,7 +422,7 @@ are 6 ps lower (0.765 against 0.771 ns at the slow corner), since the views meas
 same registers on the routed database with their own reading of the constraints. Each
 Liberty view was checked against the flat routed block at its corner, on the setup,
 hold and clock-to-output of every port of the west, east and radio interfaces, and no
-difference exceeded 5 ps (``runs/signoff-03.rst``). The check in OpenSTA instead of the
+difference exceeded 5 ps (``runs/signoff-04.rst``). The check in OpenSTA instead of the
 router's timer gives the view up to 30 ps less hold slack on ``smp_valid`` than the flat
 block (``runs/views-01.rst``), which is on the safe side.
 
@@ -449,8 +447,7 @@ What was not checked
   out, and is taken at the slow corner with the sign-off run's parasitics.
 * After ECO 2 the leaves under the configuration gate keep 4 free sink slots of the 28
   that the base kept, and those under the sequencer's gate 22 of 24, so a further ECO
-  there has little room. The clock-tree skew at ``eco2`` is 0.557 ns against the 0.6 ns
-  limit (see Clocks and resets).
+  there has little room.
 * Only the functional mode has Liberty views. The shift mode has its constraints only,
   and the view check leaves out the scan, reset, ``scan_en`` and ``test_mode`` ports.
 
