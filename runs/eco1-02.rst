@@ -203,7 +203,7 @@ new sinks allowed). The worst functional path now starts at ``u_cfg.page_thr[3]`
 clock-to-output on a far load) and runs through the metric compare to the sequencer.
 ``make eco1-equiv`` proves the routed netlist equal to the patched RTL, and the scan shift
 passes with chains of 649, 644, 660, 644, 644, 644, 648 and 62 flops. ECO 2 then ran on
-this database with 138 cells added (``runs/eco2-02.rst``).
+this database with 137 cells added after its leaf fix (``runs/eco2-02.rst``).
 
 Failures on the way
 -------------------
