@@ -100,6 +100,29 @@ set setup_margin 0.0
 set repair_max_fanout 24
 set repair_max_slew 0.6
 
+# Spare cells
+# The islands are derived in the floorplan document. The denser grid follows the placed registers
+# of the units that control changes land in.
+set spare_island {
+  nand2 sg13g2_nand2_1 2
+  nor2 sg13g2_nor2_1 2
+  inv sg13g2_inv_2 2
+  mux2 sg13g2_mux2_1 1
+  a21oi sg13g2_a21oi_1 1
+  o21ai sg13g2_o21ai_1 1
+  xor2 sg13g2_xor2_1 1
+  buf sg13g2_buf_2 2
+  dff sg13g2_sdfrbpq_1 2
+}
+set spare_pitch 240
+set spare_dense_pitch 140
+set spare_dense_units {u_cfg u_seq u_result}
+set spare_island_width 48
+set spare_island_rows 2
+set spare_macro_clearance 10
+set spare_reset_unit u_result
+set spare_reach 150
+
 # Clock tree
 # The cluster size keeps every leaf within Liberty's fan-out limit of 8. The tree is built from
 # buffers of size 4 and up with no set buffer distance: a distance of 200 um, or the weaker
@@ -114,8 +137,9 @@ set max_clock_skew 0.6
 set eco_clock_units {u_cfg u_seq}
 set eco_free_slots 25
 # The threshold registers of both ECOs (16 and 8 flops) load on configuration writes, so
-# they must join the configuration gate's own leaves.
-set eco_unit_slots {u_cfg 24}
+# they must join the configuration gate's own leaves. Changes to the status word land under the
+# result unit's gate, which keeps slots of its own.
+set eco_unit_slots {u_cfg 24 u_result 4}
 set design_max_fanout 8
 set design_max_wire_length 500
 

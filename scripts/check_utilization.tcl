@@ -35,7 +35,9 @@ set core_area [expr {double([$core dx]) * [$core dy]}]
 # Add up cells and macros, leaving out fillers
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 set count 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isFiller]} {
@@ -47,6 +49,10 @@ foreach inst [$block getInsts] {
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spares
+  }
   incr count
 }
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
@@ -54,6 +60,8 @@ set dbu2 [expr {double([$block getDbUnitsPerMicron]) ** 2}]
 puts [format "check_utilization: %d instances, cells %.0f um2, macros %.0f um2, core %.0f um2" \
   $count [expr {$cell_area / $dbu2}] [expr {$macro_area / $dbu2}] [expr {$core_area / $dbu2}]]
 puts [format "check_utilization: %s utilization %.2f%%" $stage [expr {100 * $utilization}]]
+puts [format "check_utilization: %d spare cells and ties, %.0f um2, %.2f points of the utilization" \
+  $spares [expr {$spare_area / $dbu2}] [expr {100 * $spare_area / $core_area}]]
 
 # Keep the other stage's figures in the file
 set lines {}
@@ -67,6 +75,8 @@ if {[file exists $figures]} {
   close $handle
 }
 lappend lines [format "%s_utilization %.4f" $stage $utilization]
+lappend lines "${stage}_spare_cells $spares"
+lappend lines [format "%s_spare_area_um2 %.0f" $stage [expr {$spare_area / $dbu2}]]
 file mkdir [file dirname $figures]
 set handle [open $figures w]
 puts $handle [join $lines \n]

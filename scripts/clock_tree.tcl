@@ -163,7 +163,13 @@ if {$worst_lead ne ""} {
 # Count the free sink slots on the leaves under the unit gates
 # Each leaf's free slots are the fan-out limit less its loads.
 set total_free 0
-foreach unit $eco_clock_units {
+set counted_units $eco_clock_units
+foreach {unit slots} $eco_unit_slots {
+  if {[lsearch -exact $counted_units $unit] < 0} {
+    lappend counted_units $unit
+  }
+}
+foreach unit $counted_units {
   set gate [unit_gate $unit]
   if {$gate eq ""} {
     fail "no clock gate found under $unit"
@@ -176,7 +182,9 @@ foreach unit $eco_clock_units {
   set free [free_slots [list $unit] $design_max_fanout]
   figure ${unit}_leaves [llength $leaves]
   figure ${unit}_free_slots $free
-  incr total_free $free
+  if {[lsearch -exact $eco_clock_units $unit] >= 0} {
+    incr total_free $free
+  }
 }
 figure free_slots $total_free
 

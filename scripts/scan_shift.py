@@ -157,10 +157,20 @@ def main():
             print(f"scan_shift: chain {chain} has {len(flops)} flops{', inverted' if inverted else ''}")
         figures.append(f"scan_chain_{chain}_length {len(flops)}")
     missing = set(scan_flops) - set(on_chains)
+
+    # List the unused spare flops, which stay off the chains with clock, data and scan data tied low
+    tied = {netlist.pins[name].get("L_LO") for name, cell in netlist.cells.items() if cell.startswith("sg13g2_tielo")}
+    spares = sorted(name for name in missing if name.startswith("spare_")
+                    and all(netlist.pins[name].get(pin) in tied for pin in ("CLK", "D", "SCD")))
+    for name in spares:
+        print(f"scan_shift: {name} is an unused spare flop, off the chains because its clock, data and scan data are tied low")
+        figures.append(f"unused_spare_flop {name}")
+    missing -= set(spares)
     if missing:
         faults.append(f"{len(missing)} scan flops on no chain")
         print(f"scan_shift: {len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
-    figures += [f"scan_chains {CHAINS}", f"scan_flops {len(scan_flops)}", f"scan_flops_off_chain {len(missing)}"]
+    figures += [f"scan_chains {CHAINS}", f"scan_flops {len(scan_flops)}", f"unused_spare_flops {len(spares)}",
+                f"scan_flops_off_chain {len(missing)}"]
 
     # Model the cells from the Liberty
     cell_models = Path("build/cells/sg13g2_stdcell.v")
