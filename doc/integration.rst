@@ -388,9 +388,9 @@ Each level's patched :doc:`interface` is written into ``build/eco1/src/doc`` or
 Views
 -----
 
-``make views LEVEL=base``, ``LEVEL=eco1`` or ``LEVEL=eco2`` writes one level's hand-off
-views from its routed database into ``build/views/<level>/``. Take every file of one
-level from that level's folder.
+``make views LEVEL=base``, ``LEVEL=eco1``, ``LEVEL=eco2`` or ``LEVEL=eco3`` writes one
+level's hand-off views from its routed database into ``build/views/<level>/``. Take every
+file of one level from that level's folder.
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +406,9 @@ level from that level's folder.
    * - ``pchd_slow.spef``, ``pchd_typ.spef``, ``pchd_fast.spef``
      - the parasitics that the level's sign-off run extracted at each corner
    * - ``pchd_slow.lib``, ``pchd_typ.lib``, ``pchd_fast.lib``
-     - the timing views, one corner a session and without driving cells
+     - the functional timing views, one corner a session and without driving cells
+   * - ``pchd_shift_slow.lib``, ``pchd_shift_typ.lib``, ``pchd_shift_fast.lib``
+     - the scan shift timing views, written in the same way
    * - ``pchd_func_<corner>.sdc``, ``pchd_shift_<corner>.sdc``
      - standalone constraints of each mode at each corner, with the port delays as
        numbers counted from the clock at the port
@@ -425,6 +427,44 @@ hold and clock-to-output of every port of the west, east and radio interfaces, a
 difference exceeded 5 ps (``runs/signoff-04.rst``). The check in OpenSTA instead of the
 router's timer gives the view up to 30 ps less hold slack on ``smp_valid`` than the flat
 block (``runs/views-01.rst``), which is on the safe side.
+
+The shift views time the block as the shift constraints do, with ``scan_en`` and
+``test_mode`` held at 1. Use them only where the top holds both pins at 1 by case
+analysis, because they carry no arcs and the Liberty file cannot state that condition.
+The reset ports and the held functional inputs are bounded by a maximum delay that ignores
+clock latency, but a Liberty setup arc counts from the clock pin and takes the register's
+latency off. The arcs of such unclocked inputs are therefore written a second time in the
+same session with no latency at the register clock pins, in the functional views too.
+Before this, the base's slow shift view gave ``core_rst_n`` 1.383 ns and ``fe_rst_n``
+0.656 ns more slack than the flat block. ``make views-check`` compared the ports below
+at every corner of the base, ``eco1`` and ``eco2``, and no difference exceeded 1.7 ps
+(``smp_valid`` setup at the typical corner). The scan ports stayed within 1.4 ps and the
+reset ports within 0.2 ps, in both modes. A copy of the slow shift view with 20 ps added to
+``scan_in[7]``, ``scan_out[0]`` and ``core_rst_n`` failed on each of the three. The
+functional outputs are not compared in shift mode. The view leaves out their maximum
+delays and gives them up to 1.57 ns less slack than the flat block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Shift view
+     - Compared
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - setup, hold and clock-to-output on ``clk_core``
+     - setup, hold, late and early output
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - setup, hold and clock-to-output on ``clk_fe``
+     - setup, hold, late and early output
+   * - ``core_rst_n``, ``fe_rst_n``
+     - setup arcs of the 7.299 ns bound
+     - setup, with no hold on either side
+   * - ``smp_data[33:0]``, ``smp_valid``, ``blk_ready``
+     - setup arcs of the 7.299 ns bound
+     - setup, with no hold on either side
+   * - ``scan_en``, ``test_mode``
+     - pins without arcs
+     - held at 1, with no timed path on either side
 
 What was not checked
 --------------------
@@ -448,8 +488,9 @@ What was not checked
 * After ECO 2 the leaves under the configuration gate keep 4 free sink slots of the 28
   that the base kept, and those under the sequencer's gate 22 of 24, so a further ECO
   there has little room.
-* Only the functional mode has Liberty views. The shift mode has its constraints only,
-  and the view check leaves out the scan, reset, ``scan_en`` and ``test_mode`` ports.
+* The shift views hold for ``scan_en`` and ``test_mode`` at 1 only. The view check leaves
+  out the functional outputs in shift mode and the scan ports in functional mode, where
+  ``scan_in`` ends at gates that ``scan_en`` holds closed.
 
 Pins
 ----

@@ -11,9 +11,14 @@ if {$side ni {flat view}} {
 }
 set check_dir $view_dir/check
 file mkdir $check_dir
-set view_lib [expr {[info exists ::env(CHECK_LIB)] ? $::env(CHECK_LIB) : "$view_dir/pchd_$corner.lib"}]
-set constraints $check_dir/func_$corner.sdc
-set flat_table $check_dir/flat_$corner.tsv
+set mode $::env(VIEW_MODE)
+if {$mode ni {func shift}} {
+  error "VIEW_MODE is $mode, but must be func or shift"
+}
+set view_name [expr {$mode eq "func" ? "pchd_$corner" : "pchd_${mode}_$corner"}]
+set view_lib [expr {[info exists ::env(CHECK_LIB)] ? $::env(CHECK_LIB) : "$view_dir/$view_name.lib"}]
+set constraints $check_dir/${mode}_$corner.sdc
+set flat_table $check_dir/[string map {pchd flat} $view_name].tsv
 
 # Allow 5 ps between view and flat block
 # Reading the view's tables between their slew and load points costs up to 2 ps on a clean
@@ -21,14 +26,25 @@ set flat_table $check_dir/flat_$corner.tsv
 # catches a view that moves a port's timing.
 set tolerance 0.005
 
-# Ports checked, by interface
-set interfaces {
-  west_samples {smp_data[*] smp_valid}
-  west_ready {smp_ready}
-  east_block {blk_data[*] blk_valid}
-  east_ready {blk_ready}
-  radio_control {rf_ctrl[*]}
+# Ports checked, by mode and interface
+set mode_interfaces {
+  func {
+    west_samples {smp_data[*] smp_valid}
+    west_ready {smp_ready}
+    east_block {blk_data[*] blk_valid}
+    east_ready {blk_ready}
+    radio_control {rf_ctrl[*]}
+    reset {core_rst_n fe_rst_n}
+  }
+  shift {
+    scan_in {scan_in[*]}
+    scan_out {scan_out[*]}
+    reset {core_rst_n fe_rst_n}
+    scan_control {scan_en test_mode}
+    held_inputs {smp_data[*] smp_valid blk_ready}
+  }
 }
+set interfaces [dict get $mode_interfaces $mode]
 
 # Find the worst slack of the paths from or to a port
 proc worst_slack {args} {
@@ -43,12 +59,27 @@ proc worst_slack {args} {
 }
 
 # Time every checked port at both path delays
-# Inputs give setup and hold, outputs the late and early clock-to-output.
-proc port_slacks {interfaces} {
+# Inputs give setup and hold, outputs the late and early clock-to-output. A port held by case
+# analysis gives its value instead, taken at the block's own pin.
+proc port_slacks {interfaces block_prefix} {
   set rows {}
   dict for {interface patterns} $interfaces {
     foreach port [get_ports $patterns] {
       set name [get_full_name $port]
+      set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+      if {$value in {0 1}} {
+        set block_pin [expr {$block_prefix eq "" ? [sta::get_port_pin $port] : [get_pins -quiet $block_prefix$name]}]
+        if {[llength $block_pin] != 1} {
+          set state missing
+        } elseif {[worst_slack [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}] $port \
+          -path_delay min_max] ne ""} {
+          set state timed
+        } else {
+          set state held_[sta::pin_sim_logic_value $block_pin]
+        }
+        lappend rows [list $interface $name held $state]
+        continue
+      }
       if {[get_property $port direction] eq "input"} {
         lappend rows [list $interface $name setup [worst_slack -from $port -path_delay max]]
         lappend rows [list $interface $name hold [worst_slack -from $port -path_delay min]]
@@ -63,7 +94,7 @@ proc port_slacks {interfaces} {
 
 # Time the flat routed block
 if {$side eq "flat"} {
-  puts "Timing the flat $level block at the $corner corner"
+  puts "Timing the flat $level block at the $corner corner, $mode mode"
   foreach lib $corner_libs {
     read_liberty $lib
   }
@@ -71,7 +102,7 @@ if {$side eq "flat"} {
   link_design $design
 
   # Take the delivered constraints without the driving cells, as the view was written
-  set sdc_in [open $view_dir/pchd_func_$corner.sdc r]
+  set sdc_in [open $view_dir/pchd_${mode}_$corner.sdc r]
   set sdc_out [open $constraints w]
   while {[gets $sdc_in line] >= 0} {
     if {![string match "set_driving_cell*" [string trim $line]]} {
@@ -84,7 +115,7 @@ if {$side eq "flat"} {
   read_spef $view_dir/pchd_$corner.spef
 
   set file [open $flat_table w]
-  foreach row [port_slacks $interfaces] {
+  foreach row [port_slacks $interfaces ""] {
     puts $file [join $row \t]
   }
   close $file
@@ -93,7 +124,7 @@ if {$side eq "flat"} {
 }
 
 # Wrap the view in a top with the block's own ports
-puts "Timing $view_lib at the $corner corner"
+puts "Timing $view_lib at the $corner corner, $mode mode"
 set netlist [open $view_dir/pchd.v r]
 set declarations {}
 while {[gets $netlist line] >= 0} {
@@ -142,13 +173,35 @@ set summary {}
 set counts {}
 set table [open $check_dir/ports_[file rootname [file tail $view_lib]].tsv w]
 puts $table "interface\tport\tcheck\tflat_ns\tview_ns\tdifference_ps"
-foreach row [port_slacks $interfaces] {
+set untimed {}
+set timed_ports {}
+set views_held {}
+foreach row [port_slacks $interfaces u_block/] {
   lassign $row interface port check slack
   set reference [expr {[dict exists $flat $port,$check] ? [dict get $flat $port,$check] : ""}]
+
+  # Compare a held port by its value and the absence of timed paths
+  if {$check eq "held"} {
+    puts $table [format "%s\t%s\t%s\t%s\t%s\t-" $interface $port $check $reference $slack]
+    if {$reference ne $slack || ![string match held_* $slack]} {
+      lappend failures "$port is $reference in the flat block, but $slack in the view"
+    }
+    dict lappend summary $interface,held $port
+    dict set views_held $port $slack
+    continue
+  }
+
+  # Accept a check that neither side times, such as a hold that the mode drops
+  if {$slack eq "" && $reference eq ""} {
+    puts $table [format "%s\t%s\t%s\t-\t-\tuntimed" $interface $port $check]
+    dict lappend untimed $interface,$check $port
+    continue
+  }
   if {$slack eq "" || $reference eq ""} {
     lappend failures "$port $check has no timed path in the [expr {$slack eq "" ? "view" : "flat block"}]"
     continue
   }
+  dict set timed_ports $port 1
   set difference [expr {$slack - $reference}]
   puts $table [format "%s\t%s\t%s\t%.4f\t%.4f\t%.1f" $interface $port $check $reference $slack [expr {$difference * 1000}]]
   if {abs($difference) > $tolerance} {
@@ -163,15 +216,36 @@ foreach row [port_slacks $interfaces] {
 }
 close $table
 
+# Require a timed check on every port that is not held
+dict for {key ports} $untimed {
+  foreach port $ports {
+    if {![dict exists $timed_ports $port]} {
+      lappend failures "$port has no timed check in either the flat block or the view"
+    }
+  }
+}
+
 # Print the worst difference of each interface and check
-puts [format "Liberty view %s against the flat %s block, %s corner, tolerance %.0f ps" \
-  [file tail $view_lib] $level $corner [expr {$tolerance * 1000}]]
+puts [format "Liberty view %s against the flat %s block, %s corner, %s mode, tolerance %.0f ps" \
+  [file tail $view_lib] $level $corner $mode [expr {$tolerance * 1000}]]
 puts [format "%-14s %-10s %5s  %-14s %10s %10s %8s" interface check ports "worst port" "flat ns" "view ns" "diff ps"]
 dict for {key entry} $summary {
   lassign [split $key ,] interface check
+  if {$check eq "held"} {
+    foreach port $entry {
+      puts [format "%-14s %-10s %5d  %-14s %10s %10s %8s" $interface $check 1 $port \
+        [dict get $flat $port,held] [dict get $views_held $port] -]
+    }
+    continue
+  }
   lassign $entry port reference slack difference
   puts [format "%-14s %-10s %5d  %-14s %10.4f %10.4f %8.1f" $interface $check [dict get $counts $key] \
     $port $reference $slack [expr {$difference * 1000}]]
+}
+dict for {key ports} $untimed {
+  lassign [split $key ,] interface check
+  puts [format "%-14s %-10s %5d  %-14s %10s %10s %8s" $interface $check [llength $ports] [lindex $ports 0] \
+    untimed untimed -]
 }
 foreach failure $failures {
   puts "FAIL: $failure"
