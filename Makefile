@@ -38,7 +38,7 @@ endef
 
 LAYOUT = $(PNR_CMD) -threads $(THREADS) -exit
 
-.PHONY: floorplan scan pdn place report pictures flow check clean cts route gds layout clock_tree layout_picture
+.PHONY: floorplan scan pdn global_place spares place report pictures flow check clean cts route gds layout clock_tree layout_picture
 
 floorplan: $(NETLIST)
 	$(call stage,floorplan,$(NETLIST) $(RTL_FILES) flow/floorplan.tcl $(FLOW_SHARED),$(LAYOUT) flow/floorplan.tcl)
@@ -49,8 +49,15 @@ scan: floorplan
 pdn: scan
 	$(call stage,pdn,$(FLOW_DIR)/scan.odb flow/pdn.tcl $(FLOW_SHARED),$(LAYOUT) flow/pdn.tcl)
 
-place: pdn
-	$(call stage,place,$(FLOW_DIR)/pdn.odb $(SDC) flow/place.tcl flow/stitch.tcl $(FLOW_SHARED),$(LAYOUT) flow/place.tcl)
+global_place: pdn
+	$(call stage,global_place,$(FLOW_DIR)/pdn.odb $(SDC) flow/global_place.tcl flow/stitch.tcl $(FLOW_SHARED),$(LAYOUT) flow/global_place.tcl)
+
+spares: global_place
+	$(call stage,spares,$(FLOW_DIR)/global.odb flow/spares.tcl $(FLOW_SHARED),$(LAYOUT) flow/spares.tcl)
+	@grep -E "^(Dense islands|Spare|Logic cells)" $(FLOW_DIR)/spares.log
+
+place: spares
+	$(call stage,place,$(FLOW_DIR)/spares.odb $(SDC) flow/place.tcl $(FLOW_SHARED),$(LAYOUT) flow/place.tcl)
 
 report: place
 	$(call stage,report,$(FLOW_DIR)/place.odb $(SDC) flow/report.tcl $(FLOW_SHARED),$(LAYOUT) flow/report.tcl)
@@ -78,8 +85,8 @@ layout_picture: route
 layout: gds clock_tree layout_picture
 
 # Write the hand-off views of one level from its routed database as it stands
-# LEVEL is base, eco1 or eco2, whose database make layout, eco1 or eco2 builds. Each corner gets
-# one session for its constraints and one for its Liberty view.
+# LEVEL is base, eco1, eco2 or eco3, whose database make layout or the ECO of that name builds.
+# Each corner gets one session for its constraints and one for each mode's Liberty view.
 LEVEL ?= base
 VIEW_DIR = build/views/$(LEVEL)
 VIEW_SOURCE = $(if $(filter base,$(LEVEL)),$(FLOW_DIR),build/$(LEVEL))
@@ -95,7 +102,7 @@ VIEW_SPEF_typ = typ_1p20V_25C.spef
 VIEW_SPEF_fast = fast_1p32V_m40C.spef
 
 views:
-	@case "$(LEVEL)" in base|eco1|eco2) ;; *) echo "views: LEVEL is $(LEVEL), not base, eco1 or eco2"; exit 1 ;; esac
+	@case "$(LEVEL)" in base|eco1|eco2|eco3) ;; *) echo "views: LEVEL is $(LEVEL), not base, eco1, eco2 or eco3"; exit 1 ;; esac
 	@test -f $(VIEW_SOURCE)/final.odb || { echo "views: $(VIEW_SOURCE)/final.odb is missing"; exit 1; }
 	@for spef in $(VIEW_SPEF_slow) $(VIEW_SPEF_typ) $(VIEW_SPEF_fast); do \
 	  test -f $(VIEW_PARASITICS)/$$spef || { echo "views: $(VIEW_PARASITICS)/$$spef is missing, run the level's sign-off first"; exit 1; }; \
@@ -114,37 +121,55 @@ view-extract:
 view-corner-%: view-extract
 	cmp -s $(VIEW_PARASITICS)/$(VIEW_SPEF_$*) $(FLOW_DIR)/pchd_$*.spef || cp $(VIEW_PARASITICS)/$(VIEW_SPEF_$*) $(FLOW_DIR)/pchd_$*.spef
 	$(call stage,sdc_$*,$(VIEW_SHARED) $(FLOW_DIR)/pchd_$*.spef $(SDC) $(SHIFT_SDC) flow/views_sdc.tcl,VIEW_CORNER=$* $(VIEW_ENV) $(LAYOUT) flow/views_sdc.tcl)
-	$(call stage,liberty_$*,$(VIEW_SHARED) $(FLOW_DIR)/pchd_$*.spef $(FLOW_DIR)/pchd_func_$*.sdc flow/views.tcl,VIEW_CORNER=$* $(VIEW_ENV) $(LAYOUT) flow/views.tcl)
+	$(call stage,liberty_$*,$(VIEW_SHARED) $(FLOW_DIR)/pchd_$*.spef $(FLOW_DIR)/pchd_func_$*.sdc flow/views.tcl,VIEW_MODE=func VIEW_CORNER=$* $(VIEW_ENV) $(LAYOUT) flow/views.tcl)
+	$(call stage,liberty_shift_$*,$(VIEW_SHARED) $(FLOW_DIR)/pchd_$*.spef $(FLOW_DIR)/pchd_shift_$*.sdc flow/views.tcl,VIEW_MODE=shift VIEW_CORNER=$* $(VIEW_ENV) $(LAYOUT) flow/views.tcl)
 
-# Check each Liberty view against the flat routed block, and that a shifted view fails
-# The shifted copy of the slow view adds 20 ps to the first row, taken at zero clock slew, of each
-# blk_ready constraint table.
+# Check each Liberty view against the flat routed block, and that shifted views fail
+# Each shifted copy of a slow view adds 20 ps to the first row, taken at zero slew, of every table
+# of the listed pins, and must fail on each of them.
 VIEW_CHECK_CMD ?= $(PNR_CMD) -threads $(THREADS)
 VIEW_CHECK = VIEW_DIR=$(VIEW_DIR) VIEW_LEVEL=$(LEVEL) $(VIEW_CHECK_CMD) -exit scripts/check_views.tcl
-SHIFTED_VIEW = $(VIEW_DIR)/check/pchd_slow_shifted.lib
+VIEW_MODES = func shift
+SHIFTED_PINS_func = blk_ready
+SHIFTED_PINS_shift = scan_in[7] scan_out[0] core_rst_n
 
-views-check: views
-	@mkdir -p $(VIEW_DIR)/check
-	@status=0; \
-	for corner in $(VIEW_CORNERS); do \
-	  echo "views-check: $(LEVEL) at the $$corner corner"; \
-	  VIEW_CORNER=$$corner CHECK_SIDE=flat $(VIEW_CHECK) > $(VIEW_DIR)/check/flat_$$corner.log 2>&1 \
-	    || { tail -5 $(VIEW_DIR)/check/flat_$$corner.log; status=1; continue; }; \
-	  VIEW_CORNER=$$corner CHECK_SIDE=view $(VIEW_CHECK) > $(VIEW_DIR)/check/view_$$corner.log 2>&1 || status=1; \
-	  sed -n '/^Liberty view .* against/,$$p' $(VIEW_DIR)/check/view_$$corner.log | grep . \
-	    || tail -5 $(VIEW_DIR)/check/view_$$corner.log; \
-	done; \
-	awk '/^ *pin\(/ { inside = /pin\("blk_ready"\)/ } \
+# Shift the tables of pins $(3) in view $(2) of mode $(1), and check that the copy fails on each
+define shifted_view_check
+	@awk -v pins="$(3)" 'BEGIN { count = split(pins, list, " "); for (i = 1; i <= count; i++) wanted["pin(\"" list[i] "\")"] = 1 } \
+	  /^ *pin\(/ { inside = ($$1 in wanted) } \
 	  inside && /values\(/ { rest = $$0; $$0 = ""; \
 	    while (match(rest, /-?[0-9][0-9.e-]*/)) { \
 	      $$0 = $$0 substr(rest, 1, RSTART - 1) sprintf("%.5f", substr(rest, RSTART, RLENGTH) + 0.020); \
 	      rest = substr(rest, RSTART + RLENGTH) } \
-	    $$0 = $$0 rest } { print }' $(VIEW_DIR)/pchd_slow.lib > $(SHIFTED_VIEW); \
-	echo "views-check: $(SHIFTED_VIEW) must fail"; \
-	VIEW_CORNER=slow CHECK_SIDE=view CHECK_LIB=$(SHIFTED_VIEW) $(VIEW_CHECK) > $(VIEW_DIR)/check/shifted.log 2>&1 \
-	  && { echo "views-check: $(SHIFTED_VIEW) passed the check"; exit 1; }; \
-	grep -E "^(FAIL|Liberty view check failed)" $(VIEW_DIR)/check/shifted.log || { tail -5 $(VIEW_DIR)/check/shifted.log; exit 1; }; \
+	    $$0 = $$0 rest } { print }' $(VIEW_DIR)/$(2).lib > $(VIEW_DIR)/check/$(2)_shifted.lib
+	@echo "views-check: $(VIEW_DIR)/check/$(2)_shifted.lib must fail on $(3)"
+	@VIEW_MODE=$(1) VIEW_CORNER=slow CHECK_SIDE=view CHECK_LIB=$(VIEW_DIR)/check/$(2)_shifted.lib $(VIEW_CHECK) \
+	  > $(VIEW_DIR)/check/$(2)_shifted.log 2>&1 \
+	  && { echo "views-check: $(VIEW_DIR)/check/$(2)_shifted.lib passed the check"; exit 1; }; \
+	grep -E "^(FAIL|Liberty view check failed)" $(VIEW_DIR)/check/$(2)_shifted.log || { tail -5 $(VIEW_DIR)/check/$(2)_shifted.log; exit 1; }; \
+	for pin in $(3); do \
+	  grep -qF "FAIL: $$pin " $(VIEW_DIR)/check/$(2)_shifted.log || { echo "views-check: no fault was reported on $$pin"; exit 1; }; \
+	done
+endef
+
+views-check: views
+	@mkdir -p $(VIEW_DIR)/check
+	@status=0; \
+	for mode in $(VIEW_MODES); do \
+	  tag=$$(test $$mode = func || echo $${mode}_); \
+	  for corner in $(VIEW_CORNERS); do \
+	    echo "views-check: $(LEVEL) at the $$corner corner, $$mode mode"; \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner CHECK_SIDE=flat $(VIEW_CHECK) > $(VIEW_DIR)/check/flat_$$tag$$corner.log 2>&1 \
+	      || { tail -5 $(VIEW_DIR)/check/flat_$$tag$$corner.log; status=1; continue; }; \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner CHECK_SIDE=view $(VIEW_CHECK) > $(VIEW_DIR)/check/view_$$tag$$corner.log 2>&1 || status=1; \
+	    sed -n '/^Liberty view .* against/,$$p' $(VIEW_DIR)/check/view_$$tag$$corner.log | grep . \
+	      || tail -5 $(VIEW_DIR)/check/view_$$tag$$corner.log; \
+	  done; \
+	done; \
+	test $$status = 0 || echo "views-check: $(LEVEL) has views that differ from the flat block"; \
 	exit $$status
+	$(call shifted_view_check,func,pchd_slow,$(SHIFTED_PINS_func))
+	$(call shifted_view_check,shift,pchd_shift_slow,$(SHIFTED_PINS_shift))
 
 .PHONY: views view-stages view-extract views-check
 
@@ -174,6 +199,15 @@ check: place
 	grep "^Floorplan check failed" $(FLOW_DIR)/check_bad.log || { tail -5 $(FLOW_DIR)/check_bad.log; exit 1; }
 
 flow: check report
+
+# Map the spare islands and their reach from the control registers
+spare-map: route
+	@mkdir -p build/checks
+	$(PNR_CMD) -exit scripts/spare_map.tcl > build/checks/spare_map.log 2>&1 \
+	  || { grep -E "^(FAIL|Spare)" build/checks/spare_map.log; exit 1; }
+	@grep -E "^(Spare|u_)" build/checks/spare_map.log
+
+.PHONY: spare-map
 
 clean:
 	rm -rf $(FLOW_DIR)
@@ -212,6 +246,7 @@ checks-bad:
 	! POWER_FIGURES=$(CHECK_CASES)/idle_power.txt sh scripts/idle_power.sh $(CHECK_CASES)/unit_gates_open.v
 	! CHECK_STAGE=floorplan CHECK_LAYOUT=tests/cases/macros_only_floorplan.def \
 	  CHECK_FIGURES=$(CHECK_CASES)/utilization.txt $(PNR_CMD) -exit scripts/check_utilization.tcl
+	! SPARE_LAYOUT=$(FLOW_DIR)/global.odb SPARE_TABLE=$(CHECK_CASES)/spare_map.rst $(PNR_CMD) -exit scripts/spare_map.tcl
 
 .PHONY: scan-shift xprop idle-power utilization checks checks-bad
 
@@ -220,14 +255,14 @@ SIGNOFF_ARGS ?=
 
 # The ECOs follow the base, each on the routed database before it, with its equivalence and
 # scan shift on its own netlist. One whole sign-off run goes at a time.
-signoff: signoff-base signoff-eco1 signoff-eco2
+signoff: signoff-base signoff-eco1 signoff-eco2 signoff-eco3
 
 # Idle power is taken last, with the parasitics that the sign-off run extracted.
 POWER_PARASITICS = parasitics/slow_1p08V_125C.spef
 
 # The clock tree is measured again and the views are written last, from the parasitics of
 # that level's sign-off run.
-signoff-base: flow layout
+signoff-base: flow layout spare-map
 	$(MAKE) scan-shift xprop utilization CHECK_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) utilization-level LEVEL=base
 	$(MAKE) checks-bad CHECK_NETLIST=$(FLOW_DIR)/final.v
@@ -237,8 +272,9 @@ signoff-base: flow layout
 
 ECO_BAD_eco1 = eco1-registers-bad
 ECO_BAD_eco2 =
+ECO_BAD_eco3 = eco3-registers-bad eco3-masks masks-bad
 
-signoff-eco1 signoff-eco2: signoff-eco%: signoff-base
+signoff-eco1 signoff-eco2 signoff-eco3: signoff-eco%: signoff-base
 	$(MAKE) eco$* eco$*-equiv eco$*-registers $(ECO_BAD_eco$*)
 	python3 scripts/scan_shift.py build/eco$*/final.v --figures build/checks/scan_shift_eco$*.txt
 	$(MAKE) xprop CHECK_NETLIST=build/eco$*/final.v XPROP_FIGURES=build/checks/xprop_eco$*.txt
@@ -254,6 +290,7 @@ LEVEL_LAYOUT = $(if $(filter base,$(LEVEL)),$(FLOW_DIR),build/$(LEVEL))/final.od
 CLOCK_RESERVE_base = 1
 CLOCK_RESERVE_eco1 = 0
 CLOCK_RESERVE_eco2 = 0
+CLOCK_RESERVE_eco3 = 0
 
 clock-tree-level:
 	@mkdir -p build/checks
@@ -268,13 +305,14 @@ utilization-level:
 	CHECK_STAGE=final CHECK_LAYOUT=$(LEVEL_LAYOUT) CHECK_FIGURES=build/checks/utilization_$(LEVEL).txt \
 	  $(PNR_CMD) -exit scripts/check_utilization.tcl
 
-.PHONY: signoff signoff-base signoff-eco1 signoff-eco2 clock-tree-level utilization-level
+.PHONY: signoff signoff-base signoff-eco1 signoff-eco2 signoff-eco3 clock-tree-level utilization-level
 
 # Functional ECOs, each a script on the routed database before it
 # Each ECO's netlist is synthesized from its patched sources only to give the cells that its
 # script copies into the database.
 ECO1_DIR = build/eco1
 ECO2_DIR = build/eco2
+ECO3_DIR = build/eco3
 
 eco1: route eco1-src
 	$(MAKE) synth SYNTH_RTL="$(sort $(wildcard $(ECO1_DIR)/src/rtl/*.sv))" SYNTH_DIR=$(ECO1_DIR)/synth
@@ -284,21 +322,28 @@ eco2: eco1 eco2-src
 	$(MAKE) synth SYNTH_RTL="$(sort $(wildcard $(ECO2_DIR)/src/rtl/*.sv))" SYNTH_DIR=$(ECO2_DIR)/synth
 	$(MAKE) eco-layout ECO=eco2 ECO_START=$(ECO1_DIR)/final.odb FLOW_DIR=$(ECO2_DIR)
 
+# ECO 3 changes metal only, on the routed database of ECO 2
+eco3: eco2 eco3-src
+	$(MAKE) synth SYNTH_RTL="$(sort $(wildcard $(ECO3_DIR)/src/rtl/*.sv))" SYNTH_DIR=$(ECO3_DIR)/synth
+	$(MAKE) eco-layout ECO=eco3 ECO_START=$(ECO2_DIR)/final.odb FLOW_DIR=$(ECO3_DIR)
+
 ECO_NETLIST = $(FLOW_DIR)/synth/pchd.v
 
 eco-layout:
 	$(call stage,$(ECO),$(ECO_START) $(ECO_NETLIST) flow/$(ECO).tcl flow/eco_common.tcl $(FLOW_SHARED),ECO_DIR=$(FLOW_DIR) ECO_START=$(ECO_START) ECO_NETLIST=$(ECO_NETLIST) $(LAYOUT) flow/$(ECO).tcl)
-	@grep -E "^(Guard|New cells|Cells added|Antenna faults|Router violations|Extracted|FAIL)" $(FLOW_DIR)/$(ECO).log
+	@grep -E "^(Guard|New cells|Cells added|Status bit|Spare|Hold slack|Antenna faults|Router violations|Extracted|FAIL)" $(FLOW_DIR)/$(ECO).log
 	$(call stage,gds,$(FLOW_DIR)/final.def flow/gds.py,$(GDS_CMD) flow/gds.py)
 
 # List each ECO's new registers with their clock leaves, and fail on one off a gate's leaf
 ECO_BEFORE_eco1 = $(FLOW_DIR)/final.odb
 ECO_BEFORE_eco2 = $(ECO1_DIR)/final.odb
+ECO_BEFORE_eco3 = $(ECO2_DIR)/final.odb
+ECO_DATA_CHANGES_eco3 = 1
 
-eco1-registers eco2-registers: eco%-registers:
+eco1-registers eco2-registers eco3-registers: eco%-registers:
 	ECO_DUMP=build/eco$*/reports/leaves_before.txt ECO_DUMP_LAYOUT=$(ECO_BEFORE_eco$*) \
 	  $(PNR_CMD) -exit scripts/eco_registers.tcl > build/eco$*/reports/leaves_before.log 2>&1
-	ECO_START=build/eco$*/reports/leaves_before.txt ECO_LAYOUT=build/eco$*/final.odb \
+	ECO_DATA_CHANGES=$(or $(ECO_DATA_CHANGES_eco$*),0) ECO_START=build/eco$*/reports/leaves_before.txt ECO_LAYOUT=build/eco$*/final.odb \
 	  ECO_TABLE=build/eco$*/reports/new_registers.rst $(PNR_CMD) -exit scripts/eco_registers.tcl \
 	  > build/eco$*/reports/new_registers.log 2>&1 || { grep -E "^(New|FAIL)" build/eco$*/reports/new_registers.log; exit 1; }
 	@grep -E "^(New|FAIL)" build/eco$*/reports/new_registers.log
@@ -314,14 +359,25 @@ eco1-registers-bad: eco1-registers
 	  > build/checks/eco1_free_leaf_check.log 2>&1 && { echo "eco1-registers: the broken layout passed"; exit 1; }; \
 	grep "^FAIL" build/checks/eco1_free_leaf_check.log
 
-.PHONY: eco1-registers eco2-registers eco1-registers-bad
+# Show that the check fails with a spare flop hung on a net that clocks only clock gates
+eco3-registers-bad: eco3-registers
+	@mkdir -p build/checks
+	ECO_LAYOUT=build/eco3/final.odb BREAK_REGISTER=spare_00_dff_0 BREAK_OUTPUT=build/checks/eco3_gate_leaf.odb \
+	  $(PNR_CMD) -exit scripts/break_clock_leaf.tcl > build/checks/eco3_gate_leaf.log 2>&1
+	@grep "clocks" build/checks/eco3_gate_leaf.log
+	@ECO_DATA_CHANGES=1 ECO_START=build/eco3/reports/leaves_before.txt ECO_LAYOUT=build/checks/eco3_gate_leaf.odb \
+	  ECO_TABLE=build/checks/eco3_gate_leaf.rst $(PNR_CMD) -exit scripts/eco_registers.tcl \
+	  > build/checks/eco3_gate_leaf_check.log 2>&1 && { echo "eco3-registers: the broken layout passed"; exit 1; }; \
+	grep -E "^(FAIL|spare)" build/checks/eco3_gate_leaf_check.log
+
+.PHONY: eco1-registers eco2-registers eco3-registers eco1-registers-bad eco3-registers-bad
 
 # Prove each ECO's routed netlist equal to its patched RTL
-eco1-equiv eco2-equiv: eco%-equiv:
+eco1-equiv eco2-equiv eco3-equiv: eco%-equiv:
 	$(MAKE) equiv EQ_NETLIST=build/eco$*/final.v SYNTH_RTL="$(sort $(wildcard build/eco$*/src/rtl/*.sv))" \
 	  SYNTH_DIR=build/eco$*/synth EQ_DIR=$(shell realpath -m build)/eco$*/equiv
 
-.PHONY: eco1 eco2 eco-layout eco1-equiv eco2-equiv
+.PHONY: eco1 eco2 eco3 eco-layout eco1-equiv eco2-equiv eco3-equiv
 
 # Patched copies of the sources for the ECOs
 include eco/eco.mk

@@ -1,6 +1,6 @@
 # Broken copy of an ECO layout for the clock-leaf check
 
-# Move one new register onto a free-running leaf of clk_core
+# Move one register onto another clock net
 read_db $::env(ECO_LAYOUT)
 set block [ord::get_db_block]
 set register [$block findInst $::env(BREAK_REGISTER)]
@@ -8,9 +8,40 @@ if {$register eq "NULL"} {
   puts "FAIL: no register $::env(BREAK_REGISTER)"
   exit 1
 }
-set leaf [$block findNet $::env(BREAK_LEAF)]
+# With no leaf named, take the clock net that drives the most clock gates and no register
+if {[info exists ::env(BREAK_LEAF)]} {
+  set leaf [$block findNet $::env(BREAK_LEAF)]
+} else {
+  set leaf ""
+  set most 0
+  foreach net [$block getNets] {
+    set gates 0
+    set registers 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || ![$master isSequential] || [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      if {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
+        incr gates
+      } else {
+        incr registers
+      }
+    }
+    if {$registers == 0 && $gates > $most} {
+      set leaf $net
+      set most $gates
+    }
+  }
+  if {$leaf eq ""} {
+    puts "FAIL: no net clocks only clock gates"
+    exit 1
+  }
+  puts "[$leaf getName] clocks $most clock gates and no register"
+}
 set clock [$register findITerm CLK]
+[$clock getNet] setDoNotTouch 0
 $clock disconnect
 $clock connect $leaf
 write_db $::env(BREAK_OUTPUT)
-puts "Moved $::env(BREAK_REGISTER) to $::env(BREAK_LEAF) in $::env(BREAK_OUTPUT)"
+puts "Moved $::env(BREAK_REGISTER) to [$leaf getName] in $::env(BREAK_OUTPUT)"

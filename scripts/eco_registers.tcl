@@ -64,6 +64,9 @@ if {[info exists ::env(ECO_DUMP)]} {
   }
   foreach inst [[ord::get_db_block] getInsts] {
     puts $channel [list cell [$inst getName]]
+    if {[[$inst getMaster] isSequential] && [$inst findITerm D] ne "NULL" && [[$inst findITerm D] getNet] ne "NULL"} {
+      puts $channel [list data [$inst getName] [[[$inst findITerm D] getNet] getName]]
+    }
   }
   close $channel
   puts "Leaves written to $::env(ECO_DUMP)"
@@ -73,12 +76,13 @@ if {[info exists ::env(ECO_DUMP)]} {
 # Read the leaves and cell names from before the ECO
 set before [dict create]
 set old_names [dict create]
+set old_data [dict create]
 set channel [open $start_layout r]
 while {[gets $channel line] >= 0} {
-  if {[lindex $line 0] eq "leaf"} {
-    dict set before [lindex $line 1] [lrange $line 2 3]
-  } else {
-    dict set old_names [lindex $line 1] 1
+  switch [lindex $line 0] {
+    leaf { dict set before [lindex $line 1] [lrange $line 2 3] }
+    data { dict set old_data [lindex $line 1] [lindex $line 2] }
+    default { dict set old_names [lindex $line 1] 1 }
   }
 }
 close $channel
@@ -87,13 +91,34 @@ if {[dict size $before] == 0} {
   exit 1
 }
 
+# Tell a pin held by a tie cell
+proc tied {iterm} {
+  set driver [leaf_driver [$iterm getNet]]
+  return [expr {$driver ne "" && [string match sg13g2_tie* [[$driver getMaster] getName]]}]
+}
+
 # List the new registers with their leaves
+# A spare flop whose clock is no longer tied counts as new. With ECO_DATA_CHANGES set, so does
+# a register whose data pin the ECO moved to another net.
+set data_changes [expr {[info exists ::env(ECO_DATA_CHANGES)] && $::env(ECO_DATA_CHANGES)}]
 puts "Reading $eco_layout"
 read_db $eco_layout
 set rows {}
 set off_gate 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[dict exists $old_names [$inst getName]] || ![[$inst getMaster] isSequential]} {
+  if {![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set name [$inst getName]
+  set changed [expr {![dict exists $old_names $name]}]
+  if {[string match spare_* $name] && ![tied [$inst findITerm CLK]]} {
+    set changed 1
+  }
+  if {$data_changes && [dict exists $old_data $name] &&
+      [dict get $old_data $name] ne [[[$inst findITerm D] getNet] getName]} {
+    set changed 1
+  }
+  if {!$changed} {
     continue
   }
   set clock [$inst findITerm CLK]
@@ -135,7 +160,7 @@ foreach row [lsort -index 0 $rows] {
   puts $channel "   * - ``$name``\n     - ``$gate``\n     - ``$driver``\n     - $slots\n     - $after"
 }
 close $channel
-puts "New registers: [llength $rows], not on a leaf of a clock gate: $off_gate"
+puts "New or changed registers: [llength $rows], not on a leaf of a clock gate: $off_gate"
 puts "Table written to $table_file"
 if {[llength $rows] == 0} {
   puts "FAIL: no new register found"

@@ -1,0 +1,20 @@
+design = "build/eco3/design.json"
+
+[files]
+synth = "build/eco3/synth/pchd.v"
+def = "build/eco3/final.def"
+gds = "build/eco3/final.gds"
+
+# Metal-only change on the layout of ECO 2
+[frozen]
+start = "build/eco2/final.def"
+keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["TopMetal1", "TopVia1"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
