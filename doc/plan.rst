@@ -442,6 +442,52 @@ cycle disagree, so clk_core never sees ``fe_rst_n`` except through the synchroni
 When ``test_mode`` is 1 the reset synchronizers are bypassed, so that the reset ports
 drive the registers directly during scan.
 
+The front end's reset synchronizer is cleared while ``fe_rst_n`` or ``core_rst_n`` is
+low, and also while the packet reader's ``queue_ready`` is low, which it is from a
+clk_core reset until the core has finished clearing its side of the queue. This term
+puts the two sides in order whatever the phase of the clocks. Without it the front end
+would leave reset on its second clk_fe edge after ``fe_rst_n`` rises, at least
+38.461 ns later, while the core ends its clear on its fifth clk_core edge, up to
+36.5 ns later, so one synchronizer stage that settles a cycle late would let the front
+end start first.
+
+Because ``queue_ready`` is a clk_core register, the clear can come as a pulse of its
+own. It does so when ``fe_rst_n`` rises before ``queue_ready`` falls, on the third
+clk_core edge after ``fe_rst_n`` fell, which every pulse shorter than two clk_core
+cycles does. The core's synchronizer for ``fe_rst_n`` holds its output low for at least
+two clk_core edges after the port rises, so the two-stage synchronizer behind it, and
+then ``queue_ready``, are low for at least two cycles. The bounds are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Bound
+     - Time
+   * - Low pulse of ``queue_ready`` on the clear
+     - at least 2 clk_core cycles
+     - 14.598 ns, 0.38 of a clk_fe cycle
+   * - Clear released between the ``fe_rst_n`` pulse and that pulse
+     - under 3 clk_core cycles
+     - under 21.897 ns, less than one clk_fe cycle
+   * - Shortest clear pulse of the synchronizer's flip-flop at the slow corner
+     - from the cell library
+     - 0.85 ns at 0.52 ns input slew, 4.14 ns at the library's largest slew of 2.51 ns
+
+The pulse is at least 3.5 times the flip-flop's minimum. The second stage of the
+synchronizer needs two clk_fe edges to release, and at most one falls between the two
+pulses, so the front-end registers see one continuous reset. The ``fe_pulse`` case
+drives ``fe_rst_n`` pulses of 0.7 to 12.6 ns at several phases, inside a burst, inside
+a configuration packet, before a header and while the core holds a burst.
+
+``test_mode`` reaches the clear of the front-end registers by two ways, as the select of
+the bypass and through the term that ignores ``queue_ready`` in test mode. The kit has
+no AND-OR cell of three pairs to build a multiplexer that stays quiet when its select
+and one input change together, so each bypass is a plain multiplexer cell and could
+pulse then. You must therefore change ``test_mode`` only while both reset ports are
+low, and hold them low for at least one clk_fe cycle (38.461 ns) after the change.
+Every input of each bypass is 0 during that time, so every clear stays asserted.
+
 Configuration
 -------------
 

@@ -82,7 +82,7 @@
  Closing
     A block closes when an attempt passes or when its attempt after position 3 ends.
     A due attempt of a closed block is cancelled. The block gets no further attempt.
-@@ -447,7 +460,10 @@ Configuration
+@@ -493,7 +506,10 @@ Configuration
  
  The registers are written by configuration packets (:doc:`interface`). A write
  takes effect when the packet reader applies it, which is after every earlier packet
@@ -94,7 +94,7 @@
  
  .. list-table::
     :header-rows: 1
-@@ -471,7 +487,7 @@ has been taken. Their defaults hold after a clk_core reset.
+@@ -517,7 +533,7 @@ has been taken. Their defaults hold after a clk_core reset.
       - ``PAGE_THR``
       - 15:0
       - 0xFFFF
@@ -508,7 +508,7 @@
  A word is held on ``smp_data`` with ``smp_valid`` high until the block takes it.
  
  What the bench compares
-@@ -126,6 +132,11 @@ tag.
+@@ -143,6 +149,11 @@ tag.
         ``TSC`` in one packet (0x71), early decoding switched off for block 0x72 and
         on again between its bursts, a training sequence change between the bursts of
         block 0x73, and writes with bits above the register widths (0x74 and 0x75).
@@ -520,7 +520,7 @@
     * - ``malformed``
       - A stray word and a burst that ends early (block 0x80), a burst without its last
         mark and a header inside an open burst (0x81), two configuration packets whose
-@@ -141,7 +152,11 @@ tag.
+@@ -158,7 +169,11 @@ tag.
     * - ``fe_reset``
       - A clk_fe reset inside a burst of block 0xB0, which keeps its failed attempt and
         then passes with position 2 missing. A second reset inside a configuration

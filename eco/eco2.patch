@@ -115,7 +115,7 @@
  
  Latency
  -------
-@@ -492,7 +503,7 @@ defaults hold after a clk_core reset.
+@@ -538,7 +549,7 @@ defaults hold after a clk_core reset.
       - ``ERASE_THR``
       - 7:0
       - 0
@@ -404,7 +404,7 @@
  endmodule
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -136,7 +136,16 @@ tag.
+@@ -153,7 +153,16 @@ tag.
         0x76, so its early attempts fail and it passes after position 3. Block 0x7A
         repeats it in the other bank half. Block 0x77,
         with early decoding off, ends at block 0x74 and its final attempt passes with

@@ -458,6 +458,54 @@ def case_core_reset(depth):
     return stimulus, expected, [0xC0, 0xC2, 0xC3]
 
 
+def case_fe_pulse(depth):
+    stimulus = Stimulus()
+
+    # Pulse inside a burst, which is dropped
+    block = Block(12100, channel="c", sigma=QUIET)
+    stimulus.block(0xE0, block, (0,))
+    stimulus.burst(0xE0, 1, block.bursts[1], gap=RESET_GAP)
+    stimulus.mark(80, RESET_GAP, 2)
+    stimulus.block(0xE0, block, (2, 3))
+
+    # Pulse inside a configuration packet, which is lost
+    stimulus.config([(0x00, 0), (0x01, 5)], gap=RESET_GAP)
+    stimulus.mark(1, RESET_GAP, 2)
+    stimulus.block(0xE1, Block(12200, sigma=QUIET))
+
+    # Pulse just before a header, which must be taken
+    block = Block(12300, channel="b", sigma=QUIET)
+    stimulus.burst(0xE2, 0, block.bursts[0])
+    stimulus.mark(157, RESET_GAP, 2)
+    stimulus.block(0xE2, block, (1, 2, 3))
+    expected = [(0xE0, 0x5, 1),
+                (0xE1, 0x3, 1),
+                (0xE2, 0x3, 1)]
+    return stimulus, expected, [0xE0, 0xE1, 0xE2]
+
+
+# Clk_fe cycles from the last word of a lone burst to the clk_core reset that lands while the
+# channel estimator sums the correlation energies of its training window (energy_valid high)
+ESTIMATOR_RESET_GAPS = (6, 6, 6, 6, 5, 6, 6)
+
+
+def case_estimator_reset(depth):
+    stimulus = Stimulus()
+    stimulus.config([(0x01, 3)])
+
+    # Reset during the estimation of each lone burst, which leaves no attempt to drop
+    for index, gap in enumerate(ESTIMATOR_RESET_GAPS):
+        lone = Block(11100 + 100 * index, tsc=3, channel="abc"[index % 3], sigma=QUIET)
+        stimulus.burst(0xD0 + index, 0, lone.bursts[0])
+        stimulus.config([(0x01, 3)], gap=gap)
+        stimulus.mark(2, gap, 1)
+
+    # Block after the last reset, on the training sequence written again
+    stimulus.block(0xD7, Block(11900, tsc=3, channel="b", sigma=QUIET))
+    expected = [(0xD7, 0x3, 1)]
+    return stimulus, expected, [0xD7]
+
+
 def case_idle(depth):
     stimulus = Stimulus(header_gap=10)
     stimulus.config([(0x02, 0x0800)])
@@ -476,6 +524,8 @@ CASES = [
     ("backpressure", case_backpressure),
     ("fe_reset", case_fe_reset),
     ("core_reset", case_core_reset),
+    ("estimator_reset", case_estimator_reset),
+    ("fe_pulse", case_fe_pulse),
     ("idle", case_idle),
 ]
 

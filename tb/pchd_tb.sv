@@ -86,6 +86,7 @@ module pchd_tb;
   bit workload_run;
   bit idle_run;
   bit hold_run;
+  bit pulse_run;
 
   // Receiver held back outside the back-pressure run
   bit   ready_hold = 1'b0;
@@ -743,6 +744,10 @@ module pchd_tb;
   real core_reset_phase [8] = '{11.3, 2.3, 9.9, 17.6, 25.2, 32.9, 36.4, 21.4};
   real fe_reset_phase [4] = '{7.7, 30.1, 15.2, 0.9};
 
+  // Clk_fe reset pulses shorter than two clk_core cycles, so that the core's queue clear
+  // comes as a second, separate pulse on the front end's reset synchronizer
+  real fe_pulse_width [4] = '{0.7, 5.3, 8.8, 12.6};
+
   task automatic apply_core_reset(input logic [33:0] data);
     real width;
     wait (core_rst_n && fe_rst_n);
@@ -768,10 +773,16 @@ module pchd_tb;
     fe_rst_n = 1'b0;
     smp_data = data;
     smp_valid = 1'b1;
-    $display("pchd_tb: clk_fe reset %0d for %0d cycles", fe_reset_count, cycles);
-    fe_reset_count++;
-    repeat (cycles) @(posedge clk_fe);
-    #(13.1);
+    if (pulse_run) begin
+      $display("pchd_tb: clk_fe reset %0d for %0.1f ns", fe_reset_count, fe_pulse_width[fe_reset_count % 4]);
+      #(fe_pulse_width[fe_reset_count % 4]);
+      fe_reset_count++;
+    end else begin
+      $display("pchd_tb: clk_fe reset %0d for %0d cycles", fe_reset_count, cycles);
+      fe_reset_count++;
+      repeat (cycles) @(posedge clk_fe);
+      #(13.1);
+    end
     fe_rst_n = 1'b1;
     resets_released();
   endtask
@@ -915,9 +926,13 @@ module pchd_tb;
     #(9.7);
     fe_rst_n = 1'b0;
     $display("pchd_tb: clk_fe reset %0d while the core holds the burst of block %02h", fe_reset_count, abort_tag);
+    if (pulse_run) begin
+      #(fe_pulse_width[fe_reset_count % 4]);
+    end else begin
+      repeat (3) @(posedge clk_fe);
+      #(11.9);
+    end
     fe_reset_count++;
-    repeat (3) @(posedge clk_fe);
-    #(11.9);
     fe_rst_n = 1'b1;
     resets_released();
     expect_block(replay_tag);
@@ -1055,7 +1070,8 @@ module pchd_tb;
     stall_run = test_name == "backpressure";
     cut_run = test_name == "core_reset";
     hold_run = test_name == "early_pass";
-    replay_run = test_name == "fe_reset";
+    pulse_run = test_name == "fe_pulse";
+    replay_run = test_name == "fe_reset" || pulse_run;
     workload_run = test_name == "workload";
     idle_run = record_file_total == 0 && attempt_file_total == 0;
     if (stall_run && attempt_file_total > 0) begin

@@ -27,7 +27,7 @@ if [ $? -ne 0 ]; then
 fi
 
 # Run the named cases, or all of them
-cases=${*:-"workload early_pass final_fail missing tag_end config malformed full_scale backpressure fe_reset core_reset idle"}
+cases=${*:-"workload early_pass final_fail missing tag_end config malformed full_scale backpressure fe_reset core_reset estimator_reset fe_pulse idle"}
 passed=0
 failed=0
 for name in $cases; do

@@ -26,7 +26,7 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
   > $build/verilator_build.log 2>&1 || { tail -30 $build/verilator_build.log; exit 1; }
 
 # Run the directed checks and every generated case
-tests=${*:-"directed workload early_pass final_fail missing tag_end config malformed full_scale backpressure fe_reset core_reset idle"}
+tests=${*:-"directed workload early_pass final_fail missing tag_end config malformed full_scale backpressure fe_reset core_reset estimator_reset fe_pulse idle"}
 failed=0
 for test in $tests; do
   echo "run_top: $test"
