@@ -381,3 +381,22 @@ eco1-equiv eco2-equiv eco3-equiv: eco%-equiv:
 
 # Patched copies of the sources for the ECOs
 include eco/eco.mk
+
+# Compare the masks of ECO 3 with ECO 2's, and check that a moved cell fails the metal-only compare
+# masks-bad moves exactly one standard cell of ECO 2 by one site, which must change base layers.
+eco3-masks:
+	@mkdir -p $(ECO3_DIR)/reports
+	$(GDS_CMD) scripts/mask_diff.py --metal-only --report $(ECO3_DIR)/reports/masks.rst \
+	  $(ECO2_DIR)/final.gds $(ECO3_DIR)/final.gds pchd
+
+masks-bad:
+	@mkdir -p build/checks
+	$(GDS_CMD) scripts/move_one_cell.py $(ECO2_DIR)/final.gds build/checks/eco2_moved_cell.gds
+	@$(GDS_CMD) scripts/mask_diff.py --metal-only --report build/checks/eco2_moved_cell.rst \
+	  $(ECO2_DIR)/final.gds build/checks/eco2_moved_cell.gds pchd > build/checks/eco2_moved_cell.log 2>&1; \
+	status=$$?; grep -E "^(FAIL|ERROR)" build/checks/eco2_moved_cell.log; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL base layer" build/checks/eco2_moved_cell.log; then \
+	  echo "masks-bad: the moved cell was not caught as a base layer change (status $$status)"; exit 1; \
+	fi
+
+.PHONY: eco3-masks masks-bad

@@ -39,7 +39,7 @@ except = [
   "_48039_",
   "_48040_",
   "eco1__29924_",
-  "rebuffer9323",
+  "rebuffer8572",
 ]
 reason = "the burst erasure adds the 8 ERASE_THR registers under the configuration gate and the sequencer's last-burst registers under its own gate, so only these sinks are new to the tree. The listed gates fed the old early trigger, mask set and position-3 uses, and are removed because nothing reads them once their loads move to the patched logic"
 
