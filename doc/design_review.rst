@@ -4,7 +4,9 @@ Design review
 The architecture plan was reviewed before design work began, from the requirements
 and the plan alone, by working concrete cases through it. A second reading of the plan
 added cases 11 to 14, and the ECO work found cases 15 to 17 in the plan's provisions
-for the ECOs. Each fault below is fixed in :doc:`plan` or :doc:`interface`,
+for the ECOs. Cases 18 to 22 come from the review of the plan for release 1.1 (spare
+cells and the metal-only ECO 3), where they are findings 11 to 15, and case 23 from the
+ECO 3 work. Each fault below is fixed in :doc:`plan` or :doc:`interface`,
 and the last column names the bench run (``+test=NAME``), check or flow run that
 shows the fix. Severity is that of the fault in the plan as reviewed.
 
@@ -158,3 +160,61 @@ shows the fix. Severity is that of the fault in the plan as reviewed.
      - The burst-erasure patch adds a flag for the attempt after position 3 in place of
        mask bit 3.
      - ECO 2 bench, block 0x79 of ``config``
+   * - 18
+     - high
+     - No free sink slot was kept under the result unit's gate, so a new status flop
+       would be a ninth sink on a leaf, need a new leaf buffer, or land on another
+       unit's leaf.
+     - The clock-tree step keeps at least 4 free slots under the result unit's gate, as
+       well as those under the configuration and sequencer gates, and the clock-tree
+       check counts all three.
+     - ``make clock-tree-level LEVEL=base`` of the 1.1 base in ``runs/signoff-05.rst``
+       (free slots under each of the three gates), ``make eco3-registers``
+   * - 19
+     - high
+     - Spares added after global placement change the placement, tree and routing of
+       the released base and add about 480 cells after netlist freeze, so B2 masks taken
+       against a 1.1 ECO 2 would differ from 1.0's B1 masks in every front-end layer.
+     - Release 1.1 is a new layout of the base from the same RTL and netlist, with ECO 1
+       and ECO 2 run again on it, and it supersedes the 1.0 layout for every stepping.
+       The B2 mask list is taken against 1.1's ECO 2.
+     - one ``make signoff`` of the four levels from a clean checkout
+       (``runs/signoff-05.rst``), and the README's release section
+   * - 20
+     - medium
+     - With the clock tree left out of ECO 3's frozen table, sinks moved between leaves
+       would pass unnoticed, and a register check that looks only for new names would
+       find nothing when the change reuses a cell that already exists.
+     - ECO 3 keeps ``clock_tree`` frozen, with no exception since it hangs no flop on the
+       tree. The register check also takes used spare flops and registers whose data pin
+       moved.
+     - ECO 3 sign-off (frozen, 8 items), ``make eco3-registers``, and
+       ``make eco3-registers-bad`` (a spare flop hung on a net that clocks only clock
+       gates fails)
+   * - 21
+     - medium
+     - A metal-only change cannot add a buffer, so a ninth scan enable or reset pin on a
+       net would break the electrical check.
+     - Spare flops have their scan enable on ``scan_en`` and reset on the core reset in
+       the base, so those trees are repaired with them counted. Only clock, data and scan
+       data are tied. Other nets at 8 loads are split with a spare buffer, two an island.
+     - ECO 3 sign-off, electrical check; ``make xprop`` on the 1.1 base with the spares
+   * - 22
+     - medium
+     - A denser spare grid in the east half would leave the configuration registers at
+       the west edge with sparse islands.
+     - The denser grid is laid over the placed registers of the configuration registers,
+       the sequencer and the result unit, found by name after global placement.
+     - ``make spare-map`` on the 1.1 base (``runs/spares-01.rst``): every register of
+       the three units within 150 um of an island
+   * - 23
+     - low
+     - The plan takes a spare flop for ``status[18]``, but the base netlist already holds
+       the whole 32-bit status register, with bit 18 loaded from a tie cell under the
+       result unit's status gate and on a scan chain. A spare flop would leave a second,
+       constant ``status[18]`` behind, which equivalence pairs with the RTL's register
+       by name.
+     - ECO 3 moves the data pin of the existing ``status[18]`` register from its tie
+       cell to the Fire result. No spare flop, clock pin or scan link changes, and no
+       spare is needed, since the Fire result drives 5 pins afterwards.
+     - ``make eco3`` (``runs/signoff-05.rst``), ``make eco3-equiv``, ECO 3 sign-off

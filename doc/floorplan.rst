@@ -81,6 +81,47 @@ trellis shuffle and the register exchange form one dense bundle and the branch m
 fan out to every state. Keeping it in one region at 6 points over the average keeps
 those nets short without a hot spot.
 
+Spare cells
+-----------
+
+Spare cells let a later change be made on metal masks alone. They are placed in
+islands by ``flow/spares.tcl``, after global placement and before repair and the clock
+tree, so that the scan enable and reset trees are repaired with the spare flops counted.
+Each island holds 14 cells of size 1 or 2, in two rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_2``, ``sg13g2_buf_2``
+     - 2 each
+   * - ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``
+     - 1 each
+   * - ``sg13g2_sdfrbpq_1``, the scan flop of the chains
+     - 2
+
+Island ``N`` names its cells ``spare_N_ROLE_I`` (``spare_07_nand2_1``, for example). The
+inputs of the combinational spares are tied low through four ``sg13g2_tielo`` cells an
+island, each holding at most eight inputs, and their outputs are left open. These cells
+and their tie nets are marked dont-touch. A spare flop has its scan enable on
+``scan_en`` and its reset on the core reset, so it is known after reset, and its clock,
+data and scan data are tied low, so it joins no clock tree and no scan chain and adds no
+clock power. The spare flops are not marked dont-touch, because the tree builder stops
+on a register that it may not touch.
+
+The count is about 1.5% of the logic cells. The base placement has 32,860 logic cells
+(buffers, ties and inverters that only drive inverters left out), so 1.5% is 493 spares,
+or 35 islands. About two thirds of them lie on a regular grid, and the rest around the
+placed registers of the configuration registers (``u_cfg``), the sequencer (``u_seq``)
+and the result unit (``u_result``), where control changes land. The standard-cell area
+is about 1.49 mm2, and a 240 um pitch gives 24 grid points clear of the macros and their
+10 um margin. The denser grid has half that pitch, 140 um, over each unit's registers,
+and keeps a point where a register of the unit lies within 70 um and no island lies
+nearer. That gives 1 island at ``u_cfg``, 6 at ``u_seq`` and 4 at ``u_result``, so 35
+islands in all, 490 spares (1.49%) and 140 ties. Every register of the three units is
+then within 150 um of an island, which ``make spare-map`` checks and tabulates.
+
 Pins
 ----
 
@@ -118,7 +159,11 @@ Clocks
      - the front end and the write ports of the burst buffers
 
 Every unit has one clock gate, and synthesis adds gates for register groups that share
-an enable, except in the configuration registers. With no bursts only the tree up to
+an enable, except in the configuration registers. The leaves under the configuration
+gate keep 24 free sink slots, both it and the sequencer's gate together at least 25, and
+the result unit's gate at least 4, because changes to the status word land there. The
+clock-tree step splits the fullest leaves under a gate until it does, and the clock-tree
+check counts all three. With no bursts only the tree up to
 the unit gates, the synchronizers and the front-end input register toggle. The tree of
 clk_core is held to 2.7 ns of insertion delay and 0.6 ns of skew at the slow corner
 over every sink, macro clock pins included, so that it balances with the DSP domain.

@@ -17,6 +17,7 @@ colours = {
     "equalizer": (0x56b4e9, 0x56b4e9),
     "deinterleaver": (0x009e73, 0x009e73),
     "decoder": (0xcc79a7, 0xcc79a7),
+    "spare": (0xd00000, 0xd00000),
 }
 
 # Read the boxes into one layer a colour

@@ -53,6 +53,8 @@ foreach inst [$block getInsts] {
     set colour macro
   } elseif {[$master getType] eq "CORE_SPACER"} {
     set colour fill
+  } elseif {[string match spare_* [$inst getName]]} {
+    set colour spare
   } elseif {[dict exists $unit_of [$inst getName]]} {
     set colour [dict get $colour_of [dict get $unit_of [$inst getName]]]
   } else {

@@ -10,6 +10,7 @@ gds = "build/eco3/final.gds"
 start = "build/eco2/final.def"
 keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopVia1"]
+reason = "ECO 3 only moves the data pin of the existing status[18] register from its tie cell to the Fire result, so no cell, place, clock sink or supply layer changes and no spare flop is taken onto the tree"
 
 [[goal]]
 figure = "cells_added"
