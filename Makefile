@@ -212,6 +212,13 @@ spare-map: route
 clean:
 	rm -rf $(FLOW_DIR)
 
+# Every case of the testbench on the RTL
+# The sign-off bench takes twelve runs, and its mutants and coverage take the rest.
+bench:
+	sh tb/run.sh
+
+.PHONY: bench
+
 # Integration checks, as continuous integration runs them
 ci:
 	sh scripts/ci.sh
@@ -263,6 +270,7 @@ POWER_PARASITICS = parasitics/slow_1p08V_125C.spef
 # The clock tree is measured again and the views are written last, from the parasitics of
 # that level's sign-off run.
 signoff-base: flow layout spare-map
+	$(MAKE) bench
 	$(MAKE) scan-shift xprop utilization CHECK_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) utilization-level LEVEL=base
 	$(MAKE) checks-bad CHECK_NETLIST=$(FLOW_DIR)/final.v
@@ -275,7 +283,7 @@ ECO_BAD_eco2 =
 ECO_BAD_eco3 = eco3-registers-bad eco3-masks masks-bad
 
 signoff-eco1 signoff-eco2 signoff-eco3: signoff-eco%: signoff-base
-	$(MAKE) eco$* eco$*-equiv eco$*-registers $(ECO_BAD_eco$*)
+	$(MAKE) eco$*-bench eco$* eco$*-equiv eco$*-registers $(ECO_BAD_eco$*)
 	python3 scripts/scan_shift.py build/eco$*/final.v --figures build/checks/scan_shift_eco$*.txt
 	$(MAKE) xprop CHECK_NETLIST=build/eco$*/final.v XPROP_FIGURES=build/checks/xprop_eco$*.txt
 	$(MAKE) utilization-level LEVEL=eco$*

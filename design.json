@@ -44,8 +44,6 @@
       "+test=backpressure",
       "+test=fe_reset",
       "+test=core_reset",
-      "+test=estimator_reset",
-      "+test=fe_pulse",
       "+test=idle"
     ]
   },

@@ -34,6 +34,7 @@ make -s tools-present || failed=$((failed + 1))
 
 step model python3 model/test_model.py
 step cases python3 model/gen_cases.py --check
+step cases-bench make bench
 step bench signoff run signoff/pchd.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci-function
 step flow make flow
 step equiv make equiv EQ_NETLIST=build/flow/place.v

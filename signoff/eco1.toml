@@ -5,6 +5,12 @@ synth = "build/eco1/synth/pchd.v"
 def = "build/eco1/final.def"
 gds = "build/eco1/final.gds"
 
+# Cases beyond the bench's twelve runs
+[[extra_bench]]
+top = "pchd_tb"
+files = ["build/eco1/src/tb/pchd_tb.sv"]
+plusargs = ["+test=estimator_reset +cases=build/eco1/src/tests/cases", "+test=fe_pulse +cases=build/eco1/src/tests/cases"]
+
 [frozen]
 start = "build/flow/final.def"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]

@@ -5,6 +5,12 @@ synth = "build/eco2/synth/pchd.v"
 def = "build/eco2/final.def"
 gds = "build/eco2/final.gds"
 
+# Cases beyond the bench's twelve runs
+[[extra_bench]]
+top = "pchd_tb"
+files = ["build/eco2/src/tb/pchd_tb.sv"]
+plusargs = ["+test=estimator_reset +cases=build/eco2/src/tests/cases", "+test=fe_pulse +cases=build/eco2/src/tests/cases"]
+
 [frozen]
 start = "build/eco1/final.def"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]

@@ -5,6 +5,12 @@ synth = "build/eco3/synth/pchd.v"
 def = "build/eco3/final.def"
 gds = "build/eco3/final.gds"
 
+# Cases beyond the bench's twelve runs
+[[extra_bench]]
+top = "pchd_tb"
+files = ["build/eco3/src/tb/pchd_tb.sv"]
+plusargs = ["+test=estimator_reset +cases=build/eco3/src/tests/cases", "+test=fe_pulse +cases=build/eco3/src/tests/cases"]
+
 # Metal-only change on the layout of ECO 2
 [frozen]
 start = "build/eco2/final.def"
