@@ -289,7 +289,7 @@ signoff-eco1 signoff-eco2 signoff-eco3: signoff-eco%: signoff-base
 	$(MAKE) utilization-level LEVEL=eco$*
 	signoff run signoff/pchd.toml -D variant=eco$* -j 8 --out build/signoff/eco$* $(SIGNOFF_ARGS)
 	$(MAKE) idle-power CHECK_NETLIST=build/eco$*/final.v POWER_SPEF=build/signoff/eco$*/$(POWER_PARASITICS) \
-	  POWER_FIGURES=build/checks/idle_power_eco$*.txt
+	  POWER_FIGURES=build/checks/idle_power_eco$*.txt POWER_SOURCE=build/eco$*/src
 	$(MAKE) clock-tree-level views-check LEVEL=eco$*
 
 # Measure a level's clock tree with the slow parasitics of its sign-off run

@@ -11,6 +11,8 @@ sdc=${POWER_SDC:-constraints/pchd_func.sdc}
 spef=${POWER_SPEF:-}
 limit=0.15
 figures=${POWER_FIGURES:-build/checks/idle_power.txt}
+# An ECO level runs its own patched bench and cases, whose records differ from the base's
+source=${POWER_SOURCE:-.}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$(dirname "$figures")"
 : > "$figures"
@@ -29,7 +31,7 @@ fi
 sh scripts/cell_models.sh || fail "no cell models"
 
 # Build the testbench on the netlist, with activity recording in the wrapper
-sources="tests/power/pchd_power_top.sv tb/pchd_tb.sv tests/scan/sg13g2_slgcp_1.sv build/cells/sg13g2_stdcell.v $netlist"
+sources="tests/power/pchd_power_top.sv $source/tb/pchd_tb.sv tests/scan/sg13g2_slgcp_1.sv build/cells/sg13g2_stdcell.v $netlist"
 digest=$( (cat $sources; echo "${SIM_VERILATE:-verilator}") | sha256sum | cut -c1-12)
 build=build/power/$(basename "$netlist" .v)_$digest
 binary=$build/obj/pchd_power
@@ -46,7 +48,7 @@ fi
 
 # Run each case once to check it and find its window
 for run in idle workload; do
-  "$binary" +test=$run +period_ns=7.299 +verilator+rand+reset+2 > "$build/$run.log" 2>&1
+  "$binary" +test=$run +period_ns=7.299 +cases="$source/tests/cases" +verilator+rand+reset+2 > "$build/$run.log" 2>&1
   grep -q '^BENCH PASS' "$build/$run.log" || { tail -10 "$build/$run.log"; fail "the $run run fails on $netlist"; }
   echo "idle_power: the $run run passes on the netlist"
 done
@@ -63,7 +65,7 @@ record() {
   from=$2
   to=$3
   echo "idle_power: recording the $run run from $from ns to $to ns"
-  "$binary" +test=$run +period_ns=7.299 +verilator+rand+reset+2 +activity="$build/$run.saif" \
+  "$binary" +test=$run +period_ns=7.299 +cases="$source/tests/cases" +verilator+rand+reset+2 +activity="$build/$run.saif" \
     +from_ns="$from" +to_ns="$to" > "$build/${run}_activity.log" 2>&1
   grep -q '^(TIMESCALE 1ps)' "$build/$run.saif" || fail "the $run activity is not in picoseconds"
   sed -i "s/^(DURATION [0-9]*)/(DURATION $(( (to - from) * 1000 )))/" "$build/$run.saif"
