@@ -27,3 +27,6 @@ signoff-03,1734b7f,signoff,0.364,0.000,0.057,0,0,633746,39012,"make signoff SIGN
 release-01,1734b7f,release,0.364,0.000,0.057,0,0,633746,39012,"signoff run --release on each level of the signoff-03 build, 4 threads: SIGNOFF PASS pchd-base 30 passed, pchd-eco1 31, pchd-eco2 31; record 22 of 22 at each; DRC main rules only, as at a release of over 10,000 cells"
 signoff-04,e459883,signoff,0.373,0.000,0.057,0,0,633746,39011,"second make signoff SIGNOFF_ARGS=--record from a clean checkout, 6037 s, after ECO 2's registers moved to leaves that clock registers: SIGNOFF PASS at base (+1.153), ECO 1 (+0.422) and ECO 2 (+0.373); skew over every sink 0.311/0.385/0.391 ns; idle 10.8/10.9/10.9%; views within 1.7 ps; figures of ECO 2 in the columns"
 release-02,e459883,release,0.373,0.000,0.057,0,0,633746,39011,"signoff run --release on each level of the signoff-04 build, 4 threads: SIGNOFF PASS pchd-base 30 passed, pchd-eco1 31, pchd-eco2 31; record 22 of 22 at each; DRC main rules only, as at a release of over 10,000 cells"
+signoff-05a,0fd2d79,signoff,0.395,0.000,0.061,0,0,633806,39481,"first make signoff SIGNOFF_ARGS=--record of release 1.1 from a clean checkout, 7200 s: SIGNOFF PASS at base (+1.015), ECO 1 (+0.288), ECO 2 (+0.394) and ECO 3 (+0.395); stopped at ECO 3's idle power, whose activity runs used the base bench with bit 18 expected at 0; figures of ECO 3 in the columns"
+signoff-05b,e84a672,signoff,,,,,,,,"second make signoff SIGNOFF_ARGS=--record of release 1.1 from a clean checkout: SIGNOFF PASS at base and ECO 1, base DEF and netlist byte-identical to signoff-05a; ended by a restart of the machine during ECO 2's sign-off run, which lost its log and build folder, so no figures are given"
+signoff-05,e84a672,signoff,0.395,0.000,0.061,0,0,633806,39481,"make signoff SIGNOFF_ARGS=--record of release 1.1 from a clean checkout, 14548 s beside the release runs: SIGNOFF PASS at base (+1.015), ECO 1 (+0.288), ECO 2 (+0.394) and ECO 3 (+0.395); hold +0.060/+0.061/+0.061/+0.061; skew over every sink 0.274/0.335/0.351/0.351 ns; idle 11.2% at each level; views within 1.3 ps; ECO 3 0 cells added or moved, 7 metal and via masks changed; figures of ECO 3 in the columns"
