@@ -3,11 +3,17 @@ Integration notes
 
 The block is delivered as one flat hard macro ``pchd`` of 1,675.68 by 1,126.44 um for
 the modem's top level. Samples enter at the west edge on ``clk_fe``, and the result
-records and the radio control leave at the east edge on ``clk_core``. It comes in three
-levels that share the outline, the pins, the power grid, the macros and the clock tree,
-and differ only in logic added by the two ECOs. The ports and their behaviour are
-specified in :doc:`interface`, and the floorplan with its derivations in
+records and the radio control leave at the east edge on ``clk_core``. It comes in four
+levels that share the outline, the pins, the power grid, the macros and the clock tree.
+ECO 1 and ECO 2 add logic, and ECO 3 changes metal only. The ports and their behaviour
+are specified in :doc:`interface`, and the floorplan with its derivations in
 :doc:`floorplan`.
+
+This is release 1.1. Its base is a new layout of the same frozen RTL and synthesized
+netlist, with 490 spare cells in 35 islands (see Spare cells in :doc:`floorplan`), and
+ECO 1 and ECO 2 were run again on it. Release 1.1 supersedes the 1.0 layout for every
+stepping, so the B1 masks now come from the ``eco2`` level below. Release 1.0 can still
+be built from its commit ``e459883``.
 
 Levels
 ------
@@ -20,9 +26,9 @@ Levels
      - Routed layout and GDS
      - Run that gave the figures on this page
    * - ``base``
-     - the frozen RTL
+     - the frozen RTL, with the spare cells
      - ``build/flow/final.*``
-     - the whole ``make signoff`` run of ``runs/signoff-04.rst``, commit ``e459883``
+     - the whole ``make signoff`` run of ``runs/signoff-05.rst``, commit ``e84a672``
    * - ``eco1``
      - the base with the false-page guard
      - ``build/eco1/final.*``
@@ -31,13 +37,18 @@ Levels
      - the base with both ECOs, which is the B1 stepping
      - ``build/eco2/final.*``
      - the same run
+   * - ``eco3``
+     - ``eco2`` with the Fire check in status bit 18, a metal-only change, which is the
+       B2 stepping
+     - ``build/eco3/final.*``
+     - the same run
 
 That run rebuilt every level from a clean checkout and signed each off, and the release
-run of the sign-off command passed at each level on the same build. The mean arrivals
-come from each level's sign-off run. The clock-tree figures come from the level's views,
-which read the same run's parasitics (``build/views/<level>/arrival.txt``), and at the
-slow corner equal those of ``make clock-tree-level``. The scan figures come from
-``scripts/scan_shift.py`` on each level's ``final.v`` in that run.
+run of the sign-off command passed at each level on the same build. The mean
+arrivals come from each level's sign-off run. The clock-tree figures come from the
+level's views, which read the same run's parasitics (``build/views/<level>/arrival.txt``),
+and at the slow corner equal those of ``make clock-tree-level``. The scan figures come
+from ``scripts/scan_shift.py`` on each level's ``final.v`` in that run.
 
 Clocks and resets
 -----------------
@@ -62,26 +73,33 @@ clock gates are left out, as sign-off counts it. The figures are the same in bot
      - ``clk_fe`` typical
      - ``clk_fe`` fast
    * - base
-     - 1.566
-     - 0.990
-     - 0.664
-     - 0.771
-     - 0.484
-     - 0.326
+     - 1.487
+     - 0.942
+     - 0.636
+     - 0.797
+     - 0.502
+     - 0.338
    * - eco1
-     - 1.588
-     - 1.003
-     - 0.672
-     - 0.771
-     - 0.484
-     - 0.326
+     - 1.495
+     - 0.948
+     - 0.639
+     - 0.801
+     - 0.503
+     - 0.339
    * - eco2
-     - 1.592
-     - 1.006
-     - 0.674
-     - 0.771
-     - 0.485
-     - 0.326
+     - 1.497
+     - 0.949
+     - 0.640
+     - 0.801
+     - 0.503
+     - 0.339
+   * - eco3
+     - 1.497
+     - 0.949
+     - 0.640
+     - 0.801
+     - 0.503
+     - 0.339
 
 The tree of ``clk_core`` must stay within 2.7 ns of insertion delay and 0.6 ns of skew
 at the slow corner, so that the top can balance it with the DSP domain. Both are taken
@@ -99,28 +117,36 @@ derate. Insertion delay is the latest arrival, and skew is the latest less the e
      - Skew, fast
    * - base
      - 4,516
-     - 1.764
-     - 0.311
-     - 0.752
+     - 1.709
+     - 0.274
+     - 0.747
      - 0.123
    * - eco1
      - 4,540
-     - 1.857
-     - 0.385
+     - 1.779
+     - 0.335
      - 0.778
-     - 0.141
+     - 0.150
    * - eco2
      - 4,551
-     - 1.872
-     - 0.391
-     - 0.784
-     - 0.144
+     - 1.798
+     - 0.351
+     - 0.785
+     - 0.156
+   * - eco3
+     - 4,551
+     - 1.798
+     - 0.351
+     - 0.785
+     - 0.156
 
-The ECOs added their registers to existing leaves without touching the tree, so the
-skew grew with them, and at ``eco2`` it keeps 0.209 ns of margin. The latest sink at every
-ECO level is a threshold register on the configuration gate's leaves, and the earliest a
-soft-value bank's clock pin. Note that ``make clock_tree`` on the base reads the flow's
-own extraction and gave 1.680 and 0.326 ns.
+ECO 1 and ECO 2 added their registers to existing leaves without touching the tree, so
+the skew grew with them, and at ``eco2`` it keeps 0.249 ns of margin. ECO 3 added no sink,
+so its tree is ECO 2's. The latest sink at every level is a configuration register
+(``tsc[2]`` in the base, ``page_thr[8]`` at ECO 1 and ``erase_thr[5]`` at ECO 2), and the
+earliest a macro clock pin (``u_bbuf1.u_mem/B_CLK``, and ``u_tbmem.u_mem/A_CLK`` at ECO 2).
+Note that ``make clock_tree`` on the base reads the flow's own extraction and
+gave 1.624 and 0.277 ns.
 
 Port budgets
 ------------
@@ -174,8 +200,9 @@ scheduler sits across the die. Their 3.6 ns is counted from the same mean arriva
 every other budget, and the sign-off clocks check holds each register on a port path
 within 0.5 ns of that mean on ``clk_core`` (1.154 ns on ``clk_fe``). The block's own
 timing covers that distance, so the top sees only the mean. The farthest port register
-stood 0.044 ns from the mean in the base, and 0.048 and 0.051 ns with the ECOs, over both
-modes and every corner.
+stood 0.030 ns from the mean in the base, 0.027 ns at ``eco1`` and 0.026 ns at ``eco2``
+and ``eco3``,
+over both modes and every corner.
 
 A decode attempt ends within 1,200 ``clk_core`` cycles of the last sample of the burst
 that started it, while ``blk_ready`` is high. The bench measured at most 950 cycles in
@@ -203,23 +230,27 @@ your grid feeds every strap.
      - ``VDD`` drop
      - ``VSS`` drop
      - Worst, of 1.2 V
+     - Idle power, of full load
    * - base
-     - 10.19 mW
-     - 0.247 mV
-     - 0.286 mV
-     - 0.024%
+     - 10.11 mW
+     - 0.236 mV
+     - 0.281 mV
+     - 0.023%
+     - 11.2%
    * - eco1
-     - 10.23 mW
-     - 0.254 mV
-     - 0.304 mV
-     - 0.025%
+     - 10.14 mW
+     - 0.239 mV
+     - 0.283 mV
+     - 0.024%
+     - 11.2%
    * - eco2
-     - 10.25 mW
-     - 0.257 mV
-     - 0.306 mV
-     - 0.026%
+     - 10.16 mW
+     - 0.24 mV
+     - 0.283 mV
+     - 0.024%
+     - 11.2%
 
-The block's share is therefore at most 0.31 mV, and the top level may take the rest,
+The block's share is therefore at most 0.283 mV, and the top level may take the rest,
 2.97% (35.7 mV), for its drop from the bumps to the block's straps. If your grid reaches fewer
 straps than all 33 of a rail, the block's drop will be higher than given here.
 
@@ -246,12 +277,12 @@ first flop by an AND gate with ``scan_en``.
      - ``clk_core``
      - 645
      - 649
-     - 649
+     - 651
    * - 1
      - ``clk_core``
      - 644
      - 644
-     - 650
+     - 648
    * - 2
      - ``clk_core``
      - 644
@@ -288,9 +319,11 @@ first flop by an AND gate with ``scan_en``.
      - 4,595
      - 4,606
 
-Every register is on a chain, and a shift through every chain showed no mismatch at
-every level. The ECOs inserted their registers into the chains, so take the order from
-the level's own netlist. No scan patterns are delivered.
+Every register is on a chain except the 70 spare flops, whose clock, data and scan data
+are tied low until an ECO uses them. A shift through every chain showed no mismatch at
+every level. ECO 1 and ECO 2 inserted their registers into the chains, so take the order
+from the level's own netlist. ECO 3 left the chains as they are at ``eco2``. No scan
+patterns are delivered.
 
 The SRAMs are not on the chains, and their BIST ports are tied off inside the wrappers
 (``A_BIST_EN``, ``B_BIST_EN`` and the rest at 0). Memory test is therefore not provided
@@ -299,10 +332,11 @@ at this level. The chains hold the registers around the SRAMs, not their arrays.
 Stepping
 --------
 
-The three levels have the same pins, sides, layers and positions, since the ECOs kept
-pins and pin order frozen. The pin table below is the same when it is written from each
-level's DEF. The budgets are the same too, and the mean arrival of ``clk_core`` moves by at most 25 ps.
-What differs is logic behind the configuration registers and the result record.
+The four levels have the same pins, sides, layers and positions, since every ECO, ECO 3
+included, kept the pins, the pin order and the outline frozen. The pin table below is
+the same when it is written from each level's DEF. The budgets are the same too, and the
+mean arrival of ``clk_core`` moves by at most 10 ps. What differs is logic behind the
+configuration registers and the result record.
 
 .. list-table:: Configuration registers
    :header-rows: 1
@@ -313,9 +347,11 @@ What differs is logic behind the configuration registers and the result record.
      - base
      - eco1
      - eco2
+     - eco3
    * - 0x00
      - ``CTRL``
      - 1
+     - in use
      - in use
      - in use
      - in use
@@ -325,10 +361,12 @@ What differs is logic behind the configuration registers and the result record.
      - in use
      - in use
      - in use
+     - in use
    * - 0x02
      - ``PAGE_THR``
      - 0xFFFF
      - written, never read
+     - read when an attempt ends
      - read when an attempt ends
      - read when an attempt ends
    * - 0x03
@@ -337,16 +375,18 @@ What differs is logic behind the configuration registers and the result record.
      - written, never read
      - written, never read
      - read when a burst's equalization ends
+     - read when a burst's equalization ends
 
-After reset every level behaves as the base. ``PAGE_THR`` at 0xFFFF lets every attempt
-pass, because the terminated-path metric never exceeds 57,912, and ``ERASE_THR`` at 0
-makes no burst weak. Software can therefore program both registers on every level.
+After reset every level behaves as the base, except that from ``eco3`` on status bit 18
+reports the Fire check. ``PAGE_THR`` at 0xFFFF lets every attempt pass, because the
+terminated-path metric never exceeds 57,912, and ``ERASE_THR`` at 0 makes no burst weak.
+Software can therefore program both registers on every level.
 
-* To turn the false-page guard on (``eco1`` and ``eco2``), write a threshold of at most
+* To turn the false-page guard on (``eco1`` to ``eco3``), write a threshold of at most
   57,912 to ``PAGE_THR``. An early attempt then passes only when the Fire check passes
   and its terminated-path metric (record word 1) is below the threshold. Write 0xFFFF to
   turn it off.
-* To turn burst erasure on (``eco2``), write a threshold from 1 to 255 to
+* To turn burst erasure on (``eco2`` and ``eco3``), write a threshold from 1 to 255 to
   ``ERASE_THR``. A burst whose training-correlation peak (record word 2) is below it is
   treated as erased. Write 0 to turn it off.
 
@@ -357,40 +397,106 @@ makes no burst weak. Software can therefore program both registers on every leve
      - base
      - eco1
      - eco2
+     - eco3
    * - Status word bit 19
      - the Fire check passed
      - the attempt passed, with the guard for an early attempt
      - as ``eco1``
+     - as ``eco1``
+   * - Status word bit 18
+     - 0
+     - as the base
+     - as the base
+     - the Fire check passed, whatever the guard decided
    * - ``rf_ctrl[0]``
      - rises on a Fire pass of the current block
      - rises on a pass with the guard
+     - as ``eco1``
      - as ``eco1``
    * - Status word bits 23:20 and word 2
      - the bursts used
      - as the base
      - a weak burst shows 0
+     - as ``eco2``
    * - Status word bits 17:10
      - longest equalization of the bursts used
      - as the base
      - weak bursts included
+     - as ``eco2``
    * - ``rf_ctrl[3:2]``
      - highest position used
      - as the base
      - 3 for the attempt after position 3
+     - as ``eco2``
    * - Early attempts
      - after positions 1 and 2
      - as the base
      - none after a weak burst at position 1 or 2
+     - as ``eco2``
 
-Each level's patched :doc:`interface` is written into ``build/eco1/src/doc`` or
-``build/eco2/src/doc`` by ``make eco1-src`` or ``make eco2-src``.
+The B2 stepping (``eco3``) lets software see the Fire passes that the false-page guard
+holds back. Bit 19 of the status word still reports whether the attempt passed, and bit
+18 is 1 when the attempt's Fire check passed. A record with bit 18 set and bit 19 clear
+comes from an early attempt whose Fire check passed with a metric not below
+``PAGE_THR``, and it is sent when its block ends with no further attempt. While
+``PAGE_THR`` awaits the network operator's certification, the modem's software can
+count these records. Bit 19 is never set without bit 18.
+
+The base already holds the ``status[18]`` register, loaded from a tie cell. ECO 3 moved
+its data pin to the Fire result (``u_tb_fire.pass``) and rerouted two nets. No cell was
+added, moved or resized, no spare cell was used, and the clock tree and the scan chains
+are those of ``eco2``. ``make eco3-masks`` compares the GDS of ``eco2`` and ``eco3``
+layer by layer (``build/eco3/reports/masks.rst``). Of the 34 GDS layers compared, only
+the seven below change, and these are the masks that differ between B1 and B2. The base
+layers, Metal1, Via1, TopVia1 and TopMetal1 are the same.
+
+.. list-table:: Masks changed from B1 to B2
+   :header-rows: 1
+
+   * - Layer
+     - GDS
+     - Changed area (um2)
+     - Polygons of the difference
+   * - Metal2
+     - 10/0
+     - 8.513
+     - 7
+   * - Via2
+     - 29/0
+     - 0.433
+     - 12
+   * - Metal3
+     - 30/0
+     - 45.621
+     - 11
+   * - Via3
+     - 49/0
+     - 0.361
+     - 10
+   * - Metal4
+     - 50/0
+     - 69.478
+     - 5
+   * - Via4
+     - 66/0
+     - 0.072
+     - 2
+   * - Metal5
+     - 67/0
+     - 10.618
+     - 1
+
+Each level's patched :doc:`interface` is written into ``build/eco1/src/doc``,
+``build/eco2/src/doc`` or ``build/eco3/src/doc`` by ``make eco1-src``, ``make eco2-src``
+or ``make eco3-src``.
 
 Views
 -----
 
 ``make views LEVEL=base``, ``LEVEL=eco1``, ``LEVEL=eco2`` or ``LEVEL=eco3`` writes one
 level's hand-off views from its routed database into ``build/views/<level>/``. Take every
-file of one level from that level's folder.
+file of one level from that level's folder. The views of ``eco3`` are written and
+checked as those of the other levels.
 
 .. list-table::
    :header-rows: 1
@@ -418,15 +524,12 @@ file of one level from that level's folder.
 
 The standalone constraints need no helper script. Each input delay there is the budget
 plus the mean arrival of that corner, and each output delay the budget less it, as
-their comments say. The arrivals are measured on the sign-off run's parasitics and equal
-the figures in Clocks and resets for ``clk_core`` to the picosecond. For ``clk_fe`` they
-are 6 ps lower (0.765 against 0.771 ns at the slow corner), since the views measure the
-same registers on the routed database with their own reading of the constraints. Each
-Liberty view was checked against the flat routed block at its corner, on the setup,
-hold and clock-to-output of every port of the west, east and radio interfaces, and no
-difference exceeded 5 ps (``runs/signoff-04.rst``). The check in OpenSTA instead of the
-router's timer gives the view up to 30 ps less hold slack on ``smp_valid`` than the flat
-block (``runs/views-01.rst``), which is on the safe side.
+their comments say. The arrivals are measured on the sign-off run's parasitics and are
+within 1.1 ps of the figures in Clocks and resets for ``clk_core``. For ``clk_fe`` they
+are up to 5.8 ps lower (0.795 against 0.801 ns at the slow corner of ``eco1``), since the views measure the
+same registers on the routed database with their own reading of the constraints. The
+check in OpenSTA instead of the router's timer gives the view up to 30 ps less hold slack
+on ``smp_valid`` than the flat block (``runs/views-01.rst``), which is on the safe side.
 
 The shift views time the block as the shift constraints do, with ``scan_en`` and
 ``test_mode`` held at 1. Use them only where the top holds both pins at 1 by case
@@ -435,14 +538,22 @@ The reset ports and the held functional inputs are bounded by a maximum delay th
 clock latency, but a Liberty setup arc counts from the clock pin and takes the register's
 latency off. The arcs of such unclocked inputs are therefore written a second time in the
 same session with no latency at the register clock pins, in the functional views too.
-Before this, the base's slow shift view gave ``core_rst_n`` 1.383 ns and ``fe_rst_n``
-0.656 ns more slack than the flat block. ``make views-check`` compared the ports below
-at every corner of the base, ``eco1`` and ``eco2``, and no difference exceeded 1.7 ps
-(``smp_valid`` setup at the typical corner). The scan ports stayed within 1.4 ps and the
-reset ports within 0.2 ps, in both modes. A copy of the slow shift view with 20 ps added to
-``scan_in[7]``, ``scan_out[0]`` and ``core_rst_n`` failed on each of the three. The
-functional outputs are not compared in shift mode. The view leaves out their maximum
-delays and gives them up to 1.57 ns less slack than the flat block.
+Before this, the slow shift view of the release 1.0 base gave ``core_rst_n`` 1.383 ns and
+``fe_rst_n`` 0.656 ns more slack than the flat block.
+
+``make views-check`` compares each Liberty view with the flat routed block at its
+corner, with the same standalone constraints and the sign-off run's parasitics, on the
+ports below and on the setup, hold and clock-to-output of every port of the west, east,
+radio and reset interfaces in functional mode. That is 152 checks a corner in functional
+mode and 110 in shift mode, with a limit of 5 ps. At every corner and in both modes of all
+four levels no difference exceeded 1.3 ps (the clock-to-output of
+``scan_out[4]`` in shift mode at the slow corner of the base). The functional ports stayed
+within 1.1 ps, the scan ports within 1.3 ps and the reset ports within 0.2 ps. At every
+level a copy of the slow functional view with 20 ps added to ``blk_ready`` failed on it,
+and a copy of the slow shift view with 20 ps added to ``scan_in[7]``, ``scan_out[0]`` and
+``core_rst_n`` failed on each of the three. The functional outputs are not compared in
+shift mode. The view leaves out their maximum delays, which on the release 1.0 base gave
+them up to 1.57 ns less slack than the flat block. That figure was not measured again.
 
 .. list-table::
    :header-rows: 1
@@ -479,18 +590,97 @@ What was not checked
 * Only functional and shift modes are timed. A capture cycle with ``test_mode`` at 1 has
   no constraints of its own.
 * The bench catches 26 of 30 mutants at every level (19 of 20 in control logic). The
-  four survivors cannot show at the ports: lost resets of two always-written registers,
-  an inverted SRAM clock and extra reads of one soft-value bank.
-* Hold margin at the fast corner is small, +0.057 ns in the base and +0.058 ns with the
-  ECOs, and flat timing of the top with this block has not been run.
-* Idle power (10.8% of full load in the base, 10.9% with either ECO) leaves the SRAMs
-  out, and is taken at the slow corner with the sign-off run's parasitics.
-* After ECO 2 the leaves under the configuration gate keep 4 free sink slots of the 28
-  that the base kept, and those under the sequencer's gate 22 of 24, so a further ECO
-  there has little room.
+  survivors, listed below, cannot show at the ports.
+* Hold margin at the fast corner is small, 0.060 ns in the base and 0.061 ns with the ECOs,
+  and flat timing of the top with this block has not been run.
+* Idle power (see Power) leaves the SRAMs out, and is taken at the slow corner with the
+  sign-off run's parasitics.
+* After ECO 2 the gated leaves keep few free sink slots (table below), so a further ECO
+  that adds registers there has little room. ECO 3 took none.
 * The shift views hold for ``scan_en`` and ``test_mode`` at 1 only. The view check leaves
   out the functional outputs in shift mode and the scan ports in functional mode, where
   ``scan_in`` ends at gates that ``scan_en`` holds closed.
+
+.. list-table:: Free sink slots on the gated leaves
+   :header-rows: 1
+
+   * - Gate
+     - base
+     - eco1
+     - eco2
+     - eco3
+   * - configuration registers (``u_cfg``)
+     - 28
+     - 12
+     - 4
+     - 4
+   * - sequencer (``u_seq``)
+     - 15
+     - 15
+     - 13
+     - 13
+   * - result unit (``u_result``)
+     - 15
+     - 15
+     - 15
+     - 15
+
+The mutants that survive are the same at every level. Their numbers differ, because each
+level draws from its own sources. The table gives the number at each level as
+``build/signoff/<run>/mutants/mutants.csv`` lists it.
+
+.. list-table:: Mutant survivors
+   :header-rows: 1
+
+   * - Mutant
+     - Draw, verdict
+     - base
+     - eco1
+     - eco2
+     - eco3
+     - Why it survives
+   * - ``u_bmu.bm`` never reset
+     - all, survived
+     - 0
+     - 0
+     - 0
+     - 0
+     - Always written before it is read after a reset.
+   * - ``u_bmu.u_icg.clk`` inverted at ``A_CLK`` of ``u_sbank2.u_mem``
+     - all, survived
+     - 2
+     - 2
+     - 2
+     - 2
+     - The bank's macro is clocked half a cycle early, and every case still passes.
+   * - ``u_chan_est.correlation_q`` never reset
+     - all, survived
+     - 21
+     - 23
+     - 23
+     - 23
+     - Always written before it is read after a reset.
+   * - ``u_deint.bank_wr[1]`` stuck at 1
+     - all, survived
+     - 28
+     - 30
+     - 31
+     - 31
+     - Soft-value bank 1 is enabled for extra reads, which no output uses.
+   * - ``u_pkt_rd.bbuf1_rd_en`` stuck at 1
+     - control, survived
+     - 93
+     - 93
+     - 93
+     - 93
+     - Burst buffer 1 is then read every cycle, but its address still follows the reader that owns it and the wrapper's output register has a fixed two-cycle latency, so each reader gets its word in the cycle that its own read marks valid. Only power differs.
+   * - ``u_chan_est.energy_valid`` never reset
+     - control, set aside by the command's rule without proof
+     - 103
+     - 103
+     - 103
+     - 103
+     - Its only readers, ``choose_valid`` and the energy sums, are cleared by the same reset with ``energy_lag`` and ``magnitude``, and the first edge after a reset is always a start that clears the energies. The ``estimator_reset`` case lands seven core resets with it high and passes on the mutant too.
 
 Pins
 ----
@@ -500,7 +690,7 @@ the pin's centre in y from the die's south edge. The budgets are those of Port b
 where an unclocked port is bounded by a maximum delay with no hold check. The table was
 written by ``tclsh scripts/pin_table.tcl build/flow/final.def
 constraints/pchd_func.sdc constraints/pchd_shift.sdc`` and gives the same rows for the
-``eco1`` and ``eco2`` layouts.
+``eco1``, ``eco2`` and ``eco3`` layouts.
 
 .. csv-table::
    :header: Edge, Pin, Direction, Layer, "Position (um)", Clock, Operation, Scan shift
