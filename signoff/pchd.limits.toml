@@ -82,3 +82,12 @@ max = 799
 figure = "die_area_um2"
 min = 1887000
 max = 1888100
+
+[power]
+mode = "func"
+corner = "typ_1p20V_25C"
+workload = "test=workload"
+
+[[goal]]
+figure = "power_mw"
+max = 9.60
