@@ -442,6 +442,13 @@ cycle disagree, so clk_core never sees ``fe_rst_n`` except through the synchroni
 When ``test_mode`` is 1 the reset synchronizers are bypassed, so that the reset ports
 drive the registers directly during scan.
 
+The trunk gate is open while the core reset is asserted. After it ends, the packet
+reader requests the clock until ``queue_ready`` is set, so the queue clear that releases
+the front end from reset runs with no traffic at all, and ``smp_ready`` rises without
+waiting for a packet. In the same way every pulse and handshake ends on edges that the
+unit holding it requests for itself, for example the fall of ``rf_ctrl[1]`` at the
+end of an attempt, which the result unit's request covers.
+
 The front end's reset synchronizer is cleared while ``fe_rst_n`` or ``core_rst_n`` is
 low, and also while the packet reader's ``queue_ready`` is low, which it is from a
 clk_core reset until the core has finished clearing its side of the queue. This term
@@ -561,6 +568,23 @@ Every unit has one clock gate, enabled only while the unit has work, and synthes
 adds gates for register groups that share an enable, except in the configuration
 registers, which share their unit gate. Every gate is the test-enabled cell with its
 test input on ``scan_en``.
+
+A trunk gate (``u_trunk_icg``) next to the clk_core root drives ``clk_trunk``, which
+clocks the unit gates, the seven memories and the memory wrappers' read-pending and
+capture registers. Each unit passes its gate enable up as a clock request
+(``clk_req``), and each memory wrapper requests the clock while its macro is enabled
+and in the cycle after a read, when it captures the data. The trunk gate opens on the
+OR of every request, and while the core reset is asserted. A gate below it therefore
+opens in exactly the cycles that it would without the trunk gate, and no budget gains
+a cycle. The gates that synthesis adds below the trunk take their enables from
+registers whose own clock is requested, such as a wrapper's read-pending register.
+
+Ten registers stay on the free-running clk_core: both stages of the two reset
+synchronizers, of the front-end run synchronizer and of the packet reader's two
+full-toggle synchronizers. Their outputs (a new burst, the end of a clk_fe reset, the
+end of a core reset) are what raise the requests, so they must see every edge. With
+no traffic the trunk gate stays shut, and the clock network that runs is the root,
+the trunk gate and the branch to these ten registers.
 
 Size
 ----

@@ -82,7 +82,7 @@
  Closing
     A block closes when an attempt passes or when its attempt after position 3 ends.
     A due attempt of a closed block is cancelled. The block gets no further attempt.
-@@ -493,7 +506,10 @@ Configuration
+@@ -500,7 +513,10 @@ Configuration
  
  The registers are written by configuration packets (:doc:`interface`). A write
  takes effect when the packet reader applies it, which is after every earlier packet
@@ -94,7 +94,7 @@
  
  .. list-table::
     :header-rows: 1
-@@ -517,7 +533,7 @@ has been taken. Their defaults hold after a clk_core reset.
+@@ -524,7 +540,7 @@ has been taken. Their defaults hold after a clk_core reset.
       - ``PAGE_THR``
       - 15:0
       - 0xFFFF
@@ -316,7 +316,7 @@
          print("%d words, %d records, %d attempts, %d bursts dropped by the sequencer, "
 --- a/rtl/pchd.sv
 +++ b/rtl/pchd.sv
-@@ -49,6 +49,10 @@ module pchd #(
+@@ -51,6 +51,10 @@ module pchd #(
    logic         cfg_wr_en;
    logic [7:0]   cfg_wr_addr;
    logic [15:0]  cfg_wr_data;
@@ -327,7 +327,7 @@
    logic         cfg_early;
    logic [2:0]   cfg_tsc;
  
-@@ -215,10 +219,13 @@ module pchd #(
+@@ -251,10 +255,13 @@ module pchd #(
      .eq_start      (eq_start),
      .cfg_wr_en     (cfg_wr_en),
      .cfg_wr_addr   (cfg_wr_addr),
@@ -341,9 +341,9 @@
 -  // The thresholds have no reader until the false-page and erasure changes
 +  // The erasure threshold has no reader until the burst-erasure change
    pchd_cfg u_cfg (
-     .clk       (clk_core),
+     .clk       (clk_trunk),
      .rst_n     (rst_n),
-@@ -226,9 +233,12 @@ module pchd #(
+@@ -263,9 +270,12 @@ module pchd #(
      .wr_en     (cfg_wr_en),
      .wr_addr   (cfg_wr_addr),
      .wr_data   (cfg_wr_data),
@@ -357,7 +357,7 @@
      .erase_thr ()
    );
  
-@@ -429,6 +439,7 @@ module pchd #(
+@@ -479,6 +489,7 @@ module pchd #(
      .offer_tag   (offer_tag),
      .offer_drop  (offer_drop),
      .cfg_early   (cfg_early),
@@ -365,7 +365,7 @@
      .eq_start    (eq_start),
      .eq_pos      (eq_pos),
      .eq_half     (eq_half),
-@@ -441,6 +452,7 @@ module pchd #(
+@@ -491,6 +502,7 @@ module pchd #(
      .tb_start    (tb_start),
      .tb_done     (tb_done),
      .tb_pass     (tb_pass),
@@ -375,7 +375,7 @@
      .rec_send    (rec_send),
 --- a/rtl/pchd_cfg.sv
 +++ b/rtl/pchd_cfg.sv
-@@ -6,6 +6,9 @@ module pchd_cfg (
+@@ -7,6 +7,9 @@ module pchd_cfg (
    input  logic        wr_en,
    input  logic [7:0]  wr_addr,
    input  logic [15:0] wr_data,
@@ -385,20 +385,18 @@
    output logic        early,
    output logic [2:0]  tsc,
    output logic [15:0] page_thr,
-@@ -19,10 +22,10 @@ module pchd_cfg (
+@@ -20,8 +23,8 @@ module pchd_cfg (
  
    logic gclk;
  
 -  // Open the shared gate on any write
+-  assign clk_req = wr_en;
 +  // Open the shared gate on any write, and on any word read for one
++  assign clk_req = wr_en | take;
+ 
    pchd_icg u_icg (
      .clk     (clk),
--    .en      (wr_en),
-+    .en      (wr_en | take),
-     .scan_en (scan_en),
-     .gclk    (gclk)
-   );
-@@ -43,19 +46,22 @@ module pchd_cfg (
+@@ -46,19 +49,22 @@ module pchd_cfg (
      end
    end
  
@@ -427,7 +425,7 @@
  
 --- a/rtl/pchd_pkt_rd.sv
 +++ b/rtl/pchd_pkt_rd.sv
-@@ -24,7 +24,10 @@ module pchd_pkt_rd (
+@@ -26,7 +26,10 @@ module pchd_pkt_rd (
    input  logic        eq_start,
    output logic        cfg_wr_en,
    output logic [7:0]  cfg_wr_addr,
@@ -439,7 +437,7 @@
  );
  
    localparam logic [3:0] KIND_BURST  = 4'd1;
-@@ -218,6 +221,11 @@ module pchd_pkt_rd (
+@@ -224,6 +227,11 @@ module pchd_pkt_rd (
      end
    end
  
@@ -453,7 +451,7 @@
      if (!rst_n) begin
 --- a/rtl/pchd_seq.sv
 +++ b/rtl/pchd_seq.sv
-@@ -9,6 +9,7 @@ module pchd_seq (
+@@ -10,6 +10,7 @@ module pchd_seq (
    input  logic [7:0]  offer_tag,
    output logic        offer_drop,
    input  logic        cfg_early,
@@ -461,7 +459,7 @@
    output logic        eq_start,
    output logic [1:0]  eq_pos,
    output logic        eq_half,
-@@ -21,6 +22,7 @@ module pchd_seq (
+@@ -22,6 +23,7 @@ module pchd_seq (
    output logic        tb_start,
    input  logic        tb_done,
    input  logic        tb_pass,
@@ -469,7 +467,7 @@
    input  logic        res_sending,
    output logic        rec_load,
    output logic        rec_send,
-@@ -74,6 +76,8 @@ module pchd_seq (
+@@ -75,6 +77,8 @@ module pchd_seq (
    logic             att_active;
    logic             att_end;
    logic             passed;
@@ -478,7 +476,7 @@
    logic             closing;
    logic             eq_end;
    logic             offer_new;
-@@ -116,8 +120,12 @@ module pchd_seq (
+@@ -120,8 +124,12 @@ module pchd_seq (
    assign att_active = (att_phase != ATT_IDLE);
    assign att_end    = (att_phase == ATT_TB) & tb_done;
  
@@ -495,7 +493,7 @@
    // Register the packet reader's offer
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -57,6 +57,12 @@ with ``$readmemh``. A file that has nothing to hold is empty.
+@@ -58,6 +58,12 @@ with ``$readmemh``. A file that has nothing to hold is empty.
       - the terminated-path metric (4 hex digits), the six data words as in record
         words 3 to 8, and 1 when the attempt passes
  
@@ -508,7 +506,7 @@
  A word is held on ``smp_data`` with ``smp_valid`` high until the block takes it.
  
  What the bench compares
-@@ -143,6 +149,11 @@ tag.
+@@ -144,6 +150,11 @@ tag.
         ``TSC`` in one packet (0x71), early decoding switched off for block 0x72 and
         on again between its bursts, a training sequence change between the bursts of
         block 0x73, and writes with bits above the register widths (0x74 and 0x75).
@@ -520,7 +518,7 @@
     * - ``malformed``
       - A stray word and a burst that ends early (block 0x80), a burst without its last
         mark and a header inside an open burst (0x81), two configuration packets whose
-@@ -158,7 +169,11 @@ tag.
+@@ -159,7 +170,11 @@ tag.
     * - ``fe_reset``
       - A clk_fe reset inside a burst of block 0xB0, which keeps its failed attempt and
         then passes with position 2 missing. A second reset inside a configuration

@@ -115,7 +115,7 @@
  
  Latency
  -------
-@@ -538,7 +549,7 @@ defaults hold after a clk_core reset.
+@@ -545,7 +556,7 @@ defaults hold after a clk_core reset.
       - ``ERASE_THR``
       - 7:0
       - 0
@@ -241,7 +241,7 @@
              self.send(record)
 --- a/rtl/pchd.sv
 +++ b/rtl/pchd.sv
-@@ -50,6 +50,7 @@ module pchd #(
+@@ -52,6 +52,7 @@ module pchd #(
    logic [7:0]   cfg_wr_addr;
    logic [15:0]  cfg_wr_data;
    logic [15:0]  cfg_page_thr;
@@ -249,15 +249,15 @@
    logic         cfg_take;
    logic [7:0]   cfg_take_addr;
    logic [15:0]  cfg_take_data;
-@@ -225,7 +226,6 @@ module pchd #(
+@@ -261,7 +262,6 @@ module pchd #(
      .cfg_take_data (cfg_take_data)
    );
  
 -  // The erasure threshold has no reader until the burst-erasure change
    pchd_cfg u_cfg (
-     .clk       (clk_core),
+     .clk       (clk_trunk),
      .rst_n     (rst_n),
-@@ -239,7 +239,7 @@ module pchd #(
+@@ -276,7 +276,7 @@ module pchd #(
      .early     (cfg_early),
      .tsc       (cfg_tsc),
      .page_thr  (cfg_page_thr),
@@ -266,7 +266,7 @@
    );
  
    // Equalizer
-@@ -440,6 +440,7 @@ module pchd #(
+@@ -490,6 +490,7 @@ module pchd #(
      .offer_drop  (offer_drop),
      .cfg_early   (cfg_early),
      .cfg_page_thr (cfg_page_thr),
@@ -276,7 +276,7 @@
      .eq_half     (eq_half),
 --- a/rtl/pchd_seq.sv
 +++ b/rtl/pchd_seq.sv
-@@ -10,6 +10,7 @@ module pchd_seq (
+@@ -11,6 +11,7 @@ module pchd_seq (
    output logic        offer_drop,
    input  logic        cfg_early,
    input  logic [15:0] cfg_page_thr,
@@ -284,7 +284,7 @@
    output logic        eq_start,
    output logic [1:0]  eq_pos,
    output logic        eq_half,
-@@ -55,6 +56,7 @@ module pchd_seq (
+@@ -56,6 +57,7 @@ module pchd_seq (
    logic [1:0]       attempted;
    logic [1:0]       closed;
    logic [1:0]       ended;
@@ -292,7 +292,7 @@
    logic [1:0]       due;
    logic [1:0][3:0][7:0] peak;
    logic [1:0][7:0]  eq_max;
-@@ -69,6 +71,7 @@ module pchd_seq (
+@@ -70,6 +72,7 @@ module pchd_seq (
    phase_t           att_phase;
    logic             att_slot;
    logic [3:0]       att_mask;
@@ -300,7 +300,7 @@
    logic [9:0]       att_count;
    logic [7:0]       att_eq_max;
  
-@@ -80,6 +83,7 @@ module pchd_seq (
+@@ -81,6 +84,7 @@ module pchd_seq (
    logic             page_ok;
    logic             closing;
    logic             eq_end;
@@ -308,7 +308,7 @@
    logic             offer_new;
    logic             offer_seen;
    logic [1:0]       offer_seen_pos;
-@@ -121,12 +125,13 @@ module pchd_seq (
+@@ -125,12 +129,13 @@ module pchd_seq (
    assign att_end    = (att_phase == ATT_TB) & tb_done;
  
    // Guard an early pass with the terminated-path metric
@@ -325,7 +325,7 @@
  
    // Register the packet reader's offer
    // The packet reader sits at the west edge and the sequencer in the east, so the offer crosses
-@@ -173,8 +178,9 @@ module pchd_seq (
+@@ -177,8 +182,9 @@ module pchd_seq (
    assign eq_end   = eq_busy & eq_done & ~fe_clear;
    assign eq_total = (eq_count == 8'hFF) ? 8'hFF : eq_count + 8'd1;
  
@@ -337,7 +337,7 @@
    assign trigger       = early_trigger | (eq_pos == 2'd3);
  
    // End the current block when a new one starts
-@@ -208,6 +214,7 @@ module pchd_seq (
+@@ -212,6 +218,7 @@ module pchd_seq (
        closed    <= '0;
        ended     <= '0;
        due       <= '0;
@@ -345,7 +345,7 @@
      end else begin
        due <= (due | due_set) & ~due_clear;
        if (take_new) begin
-@@ -221,6 +228,7 @@ module pchd_seq (
+@@ -225,6 +232,7 @@ module pchd_seq (
          attempted[new_slot] <= 1'b0;
          closed[new_slot]    <= 1'b0;
          ended[new_slot]     <= 1'b0;
@@ -353,7 +353,7 @@
          if (cur_valid) begin
            ended[cur_slot] <= 1'b1;
          end
-@@ -229,9 +237,12 @@ module pchd_seq (
+@@ -233,9 +241,12 @@ module pchd_seq (
          taken[cur_slot][offer_seen_pos] <= 1'b1;
        end
        // Set the burst's use bit in the received mask
@@ -367,7 +367,7 @@
        if (att_go) begin
          attempted[pick] <= 1'b1;
          last_mask[pick] <= used[pick];
-@@ -243,8 +254,8 @@ module pchd_seq (
+@@ -247,8 +258,8 @@ module pchd_seq (
    end
  
    // Keep each burst's peak and the block's longest equalization
@@ -378,7 +378,7 @@
    always_ff @(posedge gclk or negedge rst_n) begin
      if (!rst_n) begin
        peak   <= '0;
-@@ -300,6 +311,7 @@ module pchd_seq (
+@@ -304,6 +315,7 @@ module pchd_seq (
        att_phase  <= ATT_IDLE;
        att_slot   <= 1'b0;
        att_mask   <= '0;
@@ -386,7 +386,7 @@
        att_count  <= '0;
        att_eq_max <= '0;
        rd_start   <= 1'b0;
-@@ -313,6 +325,7 @@ module pchd_seq (
+@@ -317,6 +329,7 @@ module pchd_seq (
              att_phase  <= ATT_FWD;
              att_slot   <= pick;
              att_mask   <= used[pick];
@@ -394,7 +394,7 @@
              att_count  <= '0;
              att_eq_max <= eq_max[pick];
            end
-@@ -377,6 +390,6 @@ module pchd_seq (
+@@ -381,6 +394,6 @@ module pchd_seq (
    end
  
    assign rec_status = {tag[att_slot], att_mask, passed, 1'b0, att_eq_max, att_count};
@@ -404,7 +404,7 @@
  endmodule
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -153,7 +153,16 @@ tag.
+@@ -154,7 +154,16 @@ tag.
         0x76, so its early attempts fail and it passes after position 3. Block 0x7A
         repeats it in the other bank half. Block 0x77,
         with early decoding off, ends at block 0x74 and its final attempt passes with

@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -236,7 +236,7 @@
+@@ -236,7 +236,7 @@ in which they became ready to send.
       - 1 when the attempt passed
     * - 0
       - 18
@@ -9,7 +9,7 @@
     * - 0
       - 17:10
       - longest equalization among the bursts equalized before the attempt, weak bursts
-@@ -265,6 +265,13 @@
+@@ -265,6 +265,13 @@ before a burst with another tag has been taken. The attempt after position 3, an
  attempt that ends after its block has ended, pass on the Fire check alone. Only a
  passing attempt closes the block and raises ``rf_ctrl[0]``.
  
@@ -25,7 +25,7 @@
  are read as zero. No early attempt runs after a weak burst at position 1 or 2. The
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -363,7 +363,10 @@
+@@ -363,7 +363,10 @@ False-page guard
     bit of the record and raises ``rf_ctrl[0]``. A Fire check can pass by chance on
     the soft values of two bursts, and the guard keeps such a pass from stopping the
     radio. The default 0xFFFF lets every attempt through, because the metric never
@@ -39,7 +39,7 @@
     A block closes when an attempt passes or when its attempt after position 3 ends.
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -318,6 +318,9 @@
+@@ -318,6 +318,9 @@ def case_config(depth):
      # The same block again, so that the guard is also seen in the other bank half
      stimulus.block(0x7A, Block(5712, tsc=2, channel="c", sigma=NOISY_PASS_1))
  
@@ -49,7 +49,7 @@
      # Final attempt at a new tag with a metric over the threshold
      stimulus.config([(0x00, 0)])
      stimulus.block(0x77, Block(5726, tsc=2, channel="c", sigma=NOISY_PASS_1), (0, 1, 2))
-@@ -355,13 +358,15 @@
+@@ -355,13 +358,15 @@ def case_config(depth):
                  (0x73, 0x3, 1),
                  (0x76, 0x3, 0), (0x76, 0x7, 0), (0x76, 0xF, 1),
                  (0x7A, 0x3, 0), (0x7A, 0x7, 0), (0x7A, 0xF, 1),
@@ -66,7 +66,7 @@
  
  
  def case_malformed(depth):
-@@ -575,6 +580,8 @@
+@@ -625,6 +630,8 @@ def main():
          good = good and matched
          if name == "full_scale":
              good = check_full_scale(chip) and good
@@ -75,7 +75,7 @@
      print("all cases as intended" if good else "some cases not as intended")
      if args.check:
          good = compare_cases(CASES_DIR, committed_dir) and good
-@@ -606,5 +613,13 @@
+@@ -656,5 +663,13 @@ def check_full_scale(chip):
      return saturated == 912 and max(metrics) <= 57912
  
  
@@ -91,7 +91,7 @@
      sys.exit(main())
 --- a/model/pchd_model.py
 +++ b/model/pchd_model.py
-@@ -391,7 +391,7 @@
+@@ -391,7 +391,7 @@ def decode(banks, mask, half):
  
      remainder = fire_remainder(inputs[:DATA_BITS + PARITY_BITS])
      return {"metric": metrics[0], "data": inputs[:DATA_BITS], "inputs": inputs,
@@ -100,7 +100,7 @@
              "decisions": decisions, "soft": soft}
  
  
-@@ -611,6 +611,7 @@
+@@ -611,6 +611,7 @@ class Chip:
          block.attempted.add(block.mask)
  
          # Guard an early pass with the terminated-path metric
@@ -108,7 +108,7 @@
          early = not ended and not last
          guarded = early and result["passed"] and result["metric"] >= self.config["page_thr"]
          if guarded:
-@@ -626,8 +627,9 @@
+@@ -626,8 +627,9 @@ class Chip:
          for position in range(4):
              if (block.mask >> position) & 1:
                  peaks |= block.peaks[position] << (8 * position)
@@ -120,7 +120,7 @@
  
          self.decodes.append(result)
          self.attempts.append((block.tag << 8) | (block.mask << 4) | (highest << 2)
-@@ -686,7 +688,7 @@
+@@ -686,7 +688,7 @@ def soft_lines(result):
  
  def decode_lines(result):
      return (["%04x" % result["metric"]] + ["%08x" % word for word in data_words(result["data"])]
@@ -131,7 +131,7 @@
  # Command line
 --- a/rtl/pchd_seq.sv
 +++ b/rtl/pchd_seq.sv
-@@ -389,7 +389,8 @@
+@@ -393,7 +393,8 @@ module pchd_seq (
      end
    end
  
@@ -143,7 +143,7 @@
  endmodule
 --- a/tb/pchd_tb.sv
 +++ b/tb/pchd_tb.sv
-@@ -467,6 +467,10 @@
+@@ -468,6 +468,10 @@ module pchd_tb;
          report_error($sformatf("record %0d pass bit %b, attempt %0d gives %b", index, record_buffer[0][19], found,
                                 decoded[found * DECODED_LINES + 7][0]));
        end
@@ -154,7 +154,7 @@
        if (record_buffer[1] !== {16'd0, decoded[found * DECODED_LINES][15:0]}) begin
          report_error($sformatf("record %0d metric %08h, expected %04h", index, record_buffer[1], decoded[found * DECODED_LINES][15:0]));
        end
-@@ -528,7 +532,9 @@
+@@ -529,7 +533,9 @@ module pchd_tb;
        records_seen++;
        return;
      end
@@ -165,7 +165,7 @@
      if (record_buffer[1][31:16] !== 16'd0) report_error($sformatf("record %0d metric word %08h", index, record_buffer[1]));
      if (record_buffer[8][31:24] !== 8'd0) report_error($sformatf("record %0d last word %08h", index, record_buffer[8]));
      if (stall_run) begin
-@@ -538,8 +544,8 @@
+@@ -539,8 +545,8 @@ module pchd_tb;
        compare_record(index);
      end
      check_cycle_fields(index, record_buffer[0]);
@@ -176,7 +176,7 @@
               record_buffer[0][17:10], record_buffer[0][9:0]);
      records_seen++;
    endfunction
-@@ -1061,7 +1067,7 @@
+@@ -1077,7 +1083,7 @@ module pchd_tb;
      if (stall_run && attempt_file_total > 0) begin
          decoded[attempt_file_total * DECODED_LINES - 1] = '1;
        $readmemh({base, ".dec.hex"}, decoded);
@@ -187,7 +187,7 @@
               record_file_total, attempt_file_total, core_period_ns);
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -55,7 +55,8 @@
+@@ -56,7 +56,8 @@ with ``$readmemh``. A file that has nothing to hold is empty.
     * - ``NAME.dec.hex``
       - eight an attempt
       - the terminated-path metric (4 hex digits), the six data words as in record
@@ -197,7 +197,7 @@
  
  A case whose clk_fe reset reaches the core while it reads a configuration packet also
  has ``NAME.cut.hex``, which the bench does not read. Each line gives the index of that
-@@ -134,7 +135,9 @@
+@@ -152,7 +153,9 @@ tag.
         block 0x73, and writes with bits above the register widths (0x74 and 0x75).
         ``PAGE_THR`` is set to 27, which equals the metric of every attempt of block
         0x76, so its early attempts fail and it passes after position 3. Block 0x7A

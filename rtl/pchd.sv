@@ -19,7 +19,9 @@ module pchd #(
   output logic [7:0]  scan_out
 );
 
-  // Resets
+  // Clocks and resets
+  logic         clk_trunk;
+  logic         trunk_en;
   logic         rst_n;
   logic         fe_rst_core_n;
   logic         fe_running;
@@ -104,6 +106,21 @@ module pchd #(
   logic         tb_done;
   logic         tb_pass;
 
+  // Clock requests
+  logic         pkt_rd_req;
+  logic         cfg_req;
+  logic         chan_est_req;
+  logic         bmu_req;
+  logic         sova_req;
+  logic         deint_req;
+  logic         vit_req;
+  logic         tb_fire_req;
+  logic         result_req;
+  logic         seq_req;
+  logic [3:0]   sbank_req;
+  logic         tbmem_req;
+  logic [1:0]   bbuf_req;
+
   // Result
   logic         res_sending;
   logic         rec_load;
@@ -121,6 +138,21 @@ module pchd #(
     .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .rst_n_out (rst_n)
+  );
+
+  // Gate the trunk above the unit gates
+  // The enable is the OR of every request below the gate, and the core reset opens it, so that
+  // a handshake or a pulse that ends while the units are idle still gets its clock edges.
+  // The reset synchronizers, the front-end run synchronizer and the packet reader's full
+  // synchronizers stay on clk_core.
+  assign trunk_en = ~rst_n | pkt_rd_req | cfg_req | chan_est_req | bmu_req | sova_req | deint_req |
+                    vit_req | tb_fire_req | result_req | seq_req | (|sbank_req) | tbmem_req | (|bbuf_req);
+
+  pchd_icg u_trunk_icg (
+    .clk     (clk_core),
+    .en      (trunk_en),
+    .scan_en (scan_en),
+    .gclk    (clk_trunk)
   );
 
   // Bring the front-end reset into the core as a level
@@ -170,11 +202,12 @@ module pchd #(
     .wr_en    (buf_wr_en[0]),
     .wr_addr  (buf_wr_addr),
     .wr_data  (buf_wr_data),
-    .rd_clk   (clk_core),
+    .rd_clk   (clk_trunk),
     .rd_rst_n (rst_n),
     .rd_en    (bbuf0_rd_en),
     .rd_addr  (bbuf0_rd_addr),
-    .rd_data  (bbuf0_rd_data)
+    .rd_data  (bbuf0_rd_data),
+    .rd_clk_req (bbuf_req[0])
   );
 
   pchd_sram_2p u_bbuf1 (
@@ -182,18 +215,21 @@ module pchd #(
     .wr_en    (buf_wr_en[1]),
     .wr_addr  (buf_wr_addr),
     .wr_data  (buf_wr_data),
-    .rd_clk   (clk_core),
+    .rd_clk   (clk_trunk),
     .rd_rst_n (rst_n),
     .rd_en    (bbuf1_rd_en),
     .rd_addr  (bbuf1_rd_addr),
-    .rd_data  (bbuf1_rd_data)
+    .rd_data  (bbuf1_rd_data),
+    .rd_clk_req (bbuf_req[1])
   );
 
   // Packet reader and configuration
   pchd_pkt_rd u_pkt_rd (
-    .clk           (clk_core),
+    .clk           (clk_trunk),
+    .sync_clk      (clk_core),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
+    .clk_req       (pkt_rd_req),
     .fe_clear      (fe_clear),
     .queue_ready   (queue_ready),
     .buf_full      (buf_full),
@@ -220,9 +256,10 @@ module pchd #(
 
   // The thresholds have no reader until the false-page and erasure changes
   pchd_cfg u_cfg (
-    .clk       (clk_core),
+    .clk       (clk_trunk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
+    .clk_req   (cfg_req),
     .wr_en     (cfg_wr_en),
     .wr_addr   (cfg_wr_addr),
     .wr_data   (cfg_wr_data),
@@ -234,9 +271,10 @@ module pchd #(
 
   // Equalizer
   pchd_chan_est u_chan_est (
-    .clk         (clk_core),
+    .clk         (clk_trunk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
+    .clk_req     (chan_est_req),
     .start       (eq_start),
     .abort       (fe_clear),
     .tsc         (cfg_tsc),
@@ -254,9 +292,10 @@ module pchd #(
   );
 
   pchd_bmu u_bmu (
-    .clk       (clk_core),
+    .clk       (clk_trunk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
+    .clk_req   (bmu_req),
     .abort     (fe_clear),
     .sym_valid (sym_valid),
     .sym_last  (sym_last),
@@ -272,9 +311,10 @@ module pchd #(
   pchd_sova #(
     .DEPTH (SOVA_DEPTH)
   ) u_sova (
-    .clk        (clk_core),
+    .clk        (clk_trunk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
+    .clk_req    (sova_req),
     .abort      (fe_clear),
     .bm_valid   (bm_valid),
     .bm_last    (bm_last),
@@ -287,9 +327,10 @@ module pchd #(
 
   // Deinterleaver and soft-value banks
   pchd_deint u_deint (
-    .clk          (clk_core),
+    .clk          (clk_trunk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
+    .clk_req      (deint_req),
     .wr_pos       (eq_pos),
     .wr_half      (eq_half),
     .soft_valid   (soft_valid),
@@ -311,50 +352,55 @@ module pchd #(
   );
 
   pchd_sram_1p u_sbank0 (
-    .clk     (clk_core),
+    .clk     (clk_trunk),
     .rst_n   (rst_n),
     .en      (bank_en[0]),
     .wr      (bank_wr[0]),
     .addr    (bank_addr[7:0]),
     .wr_data (bank_wr_data[15:0]),
-    .rd_data (bank_rd_data[15:0])
+    .rd_data (bank_rd_data[15:0]),
+    .clk_req (sbank_req[0])
   );
 
   pchd_sram_1p u_sbank1 (
-    .clk     (clk_core),
+    .clk     (clk_trunk),
     .rst_n   (rst_n),
     .en      (bank_en[1]),
     .wr      (bank_wr[1]),
     .addr    (bank_addr[15:8]),
     .wr_data (bank_wr_data[31:16]),
-    .rd_data (bank_rd_data[31:16])
+    .rd_data (bank_rd_data[31:16]),
+    .clk_req (sbank_req[1])
   );
 
   pchd_sram_1p u_sbank2 (
-    .clk     (clk_core),
+    .clk     (clk_trunk),
     .rst_n   (rst_n),
     .en      (bank_en[2]),
     .wr      (bank_wr[2]),
     .addr    (bank_addr[23:16]),
     .wr_data (bank_wr_data[47:32]),
-    .rd_data (bank_rd_data[47:32])
+    .rd_data (bank_rd_data[47:32]),
+    .clk_req (sbank_req[2])
   );
 
   pchd_sram_1p u_sbank3 (
-    .clk     (clk_core),
+    .clk     (clk_trunk),
     .rst_n   (rst_n),
     .en      (bank_en[3]),
     .wr      (bank_wr[3]),
     .addr    (bank_addr[31:24]),
     .wr_data (bank_wr_data[63:48]),
-    .rd_data (bank_rd_data[63:48])
+    .rd_data (bank_rd_data[63:48]),
+    .clk_req (sbank_req[3])
   );
 
   // Decoder, traceback store and Fire check
   pchd_vit u_vit (
-    .clk         (clk_core),
+    .clk         (clk_trunk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
+    .clk_req     (vit_req),
     .pair_valid  (pair_valid),
     .pair_last   (pair_last),
     .pair_s0     (pair_s0),
@@ -367,9 +413,10 @@ module pchd #(
   );
 
   pchd_tb_fire u_tb_fire (
-    .clk           (clk_core),
+    .clk           (clk_trunk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
+    .clk_req       (tb_fire_req),
     .dec_wr_en     (dec_wr_en),
     .dec_wr_addr   (dec_wr_addr),
     .dec_wr_data   (dec_wr_data),
@@ -387,20 +434,22 @@ module pchd #(
   );
 
   pchd_sram_1p u_tbmem (
-    .clk     (clk_core),
+    .clk     (clk_trunk),
     .rst_n   (rst_n),
     .en      (tbmem_en),
     .wr      (tbmem_wr),
     .addr    (tbmem_addr),
     .wr_data (tbmem_wr_data),
-    .rd_data (tbmem_rd_data)
+    .rd_data (tbmem_rd_data),
+    .clk_req (tbmem_req)
   );
 
   // Result record and sequencer
   pchd_result u_result (
-    .clk         (clk_core),
+    .clk         (clk_trunk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
+    .clk_req     (result_req),
     .rec_load    (rec_load),
     .rec_send    (rec_send),
     .rec_release (rec_release),
@@ -420,9 +469,10 @@ module pchd #(
   );
 
   pchd_seq u_seq (
-    .clk         (clk_core),
+    .clk         (clk_trunk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
+    .clk_req     (seq_req),
     .fe_clear    (fe_clear),
     .offer_valid (offer_valid),
     .offer_pos   (offer_pos),

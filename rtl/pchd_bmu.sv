@@ -3,6 +3,7 @@ module pchd_bmu (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  output logic         clk_req,
   input  logic         abort,
   input  logic         sym_valid,
   input  logic         sym_last,
@@ -17,10 +18,13 @@ module pchd_bmu (
 
   logic gclk;
 
+  // Request the trunk clock for every edge of this gate
+  assign clk_req = sym_valid | bm_valid;
+
   // Unit clock gate
   pchd_icg u_icg (
     .clk     (clk),
-    .en      (sym_valid | bm_valid),
+    .en      (clk_req),
     .scan_en (scan_en),
     .gclk    (gclk)
   );

@@ -3,6 +3,7 @@ module pchd_cfg (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  output logic        clk_req,
   input  logic        wr_en,
   input  logic [7:0]  wr_addr,
   input  logic [15:0] wr_data,
@@ -20,9 +21,11 @@ module pchd_cfg (
   logic gclk;
 
   // Open the shared gate on any write
+  assign clk_req = wr_en;
+
   pchd_icg u_icg (
     .clk     (clk),
-    .en      (wr_en),
+    .en      (clk_req),
     .scan_en (scan_en),
     .gclk    (gclk)
   );

@@ -3,6 +3,7 @@ module pchd_chan_est (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  output logic         clk_req,
   input  logic         start,
   input  logic         abort,
   input  logic [2:0]   tsc,
@@ -75,10 +76,13 @@ module pchd_chan_est (
   logic [10:0]  entry_i;
   logic [10:0]  entry_q;
 
+  // Request the trunk clock for every edge of this gate
+  assign clk_req = start | busy;
+
   // Unit clock gate
   pchd_icg u_icg (
     .clk     (clk),
-    .en      (start | busy),
+    .en      (clk_req),
     .scan_en (scan_en),
     .gclk    (gclk)
   );

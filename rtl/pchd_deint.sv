@@ -3,6 +3,7 @@ module pchd_deint (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  output logic        clk_req,
   input  logic [1:0]  wr_pos,
   input  logic        wr_half,
   input  logic        soft_valid,
@@ -43,9 +44,12 @@ module pchd_deint (
   // Clock only while a forward pass is in flight
   assign gate_en = rd_start | rd_busy | (|data_valid) | pair_valid;
 
+  // Request the trunk clock for every edge of this gate
+  assign clk_req = gate_en;
+
   pchd_icg u_icg (
     .clk     (clk),
-    .en      (gate_en),
+    .en      (clk_req),
     .scan_en (scan_en),
     .gclk    (gclk)
   );

@@ -1,8 +1,10 @@
 // Packet reader
 module pchd_pkt_rd (
   input  logic        clk,
+  input  logic        sync_clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  output logic        clk_req,
   input  logic        fe_clear,
   output logic        queue_ready,
   input  logic [1:0]  buf_full,
@@ -56,15 +58,16 @@ module pchd_pkt_rd (
   logic [1:0]  release_mask;
 
   // Synchronize the full toggles
+  // The synchronizers run on the free clock, because a new burst must open the gates above them.
   pchd_sync2 u_full_sync0 (
-    .clk   (clk),
+    .clk   (sync_clk),
     .rst_n (rst_n),
     .d     (buf_full[0]),
     .q     (full_seen[0])
   );
 
   pchd_sync2 u_full_sync1 (
-    .clk   (clk),
+    .clk   (sync_clk),
     .rst_n (rst_n),
     .d     (buf_full[1]),
     .q     (full_seen[1])
@@ -78,9 +81,12 @@ module pchd_pkt_rd (
   // Clock only while there is a buffer, a packet or a clear to work on
   assign gate_en = fe_clear | ~queue_ready | (state != IDLE) | next_ready | eq_buf_done | cfg_wr_en;
 
+  // Request the trunk clock for every edge of this gate
+  assign clk_req = gate_en;
+
   pchd_icg u_icg (
     .clk     (clk),
-    .en      (gate_en),
+    .en      (clk_req),
     .scan_en (scan_en),
     .gclk    (gclk)
   );

@@ -3,6 +3,7 @@ module pchd_result (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  output logic        clk_req,
   input  logic        rec_load,
   input  logic        rec_send,
   input  logic        rec_release,
@@ -42,9 +43,12 @@ module pchd_result (
   assign gate_en = rec_load | rec_release | stop_set | stop_clear | rf_ctrl[1] | bit_valid |
                    (state == SENDING);
 
+  // Request the trunk clock for every edge of this gate
+  assign clk_req = gate_en;
+
   pchd_icg u_icg (
     .clk     (clk),
-    .en      (gate_en),
+    .en      (clk_req),
     .scan_en (scan_en),
     .gclk    (gclk)
   );

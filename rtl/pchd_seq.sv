@@ -3,6 +3,7 @@ module pchd_seq (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  output logic        clk_req,
   input  logic        fe_clear,
   input  logic        offer_valid,
   input  logic [1:0]  offer_pos,
@@ -105,9 +106,12 @@ module pchd_seq (
                    eq_start | rd_start | tb_start | offer_drop | rec_load | rec_release |
                    stop_set | stop_clear;
 
+  // Request the trunk clock for every edge of this gate
+  assign clk_req = gate_en;
+
   pchd_icg u_icg (
     .clk     (clk),
-    .en      (gate_en),
+    .en      (clk_req),
     .scan_en (scan_en),
     .gclk    (gclk)
   );

@@ -5,6 +5,7 @@ module pchd_sova #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  output logic         clk_req,
   input  logic         abort,
   input  logic         bm_valid,
   input  logic         bm_last,
@@ -43,10 +44,13 @@ module pchd_sova #(
   logic        coded;
   logic [7:0]  coded_index;
 
+  // Request the trunk clock for every edge of this gate
+  assign clk_req = bm_valid | decision_valid | done;
+
   // Unit clock gate
   pchd_icg u_icg (
     .clk     (clk),
-    .en      (bm_valid | decision_valid | done),
+    .en      (clk_req),
     .scan_en (scan_en),
     .gclk    (gclk)
   );

@@ -6,7 +6,8 @@ module pchd_sram_1p (
   input  logic        wr,
   input  logic [7:0]  addr,
   input  logic [15:0] wr_data,
-  output logic [15:0] rd_data
+  output logic [15:0] rd_data,
+  output logic        clk_req
 );
 
   logic [15:0] dout;
@@ -31,6 +32,9 @@ module pchd_sram_1p (
     .A_BIST_DIN  (16'd0),
     .A_BIST_BM   (16'd0)
   );
+
+  // Request the clock for an access and for the capture after a read
+  assign clk_req = en | rd_pending;
 
   // Capture read data beside the macro
   always_ff @(posedge clk or negedge rst_n) begin

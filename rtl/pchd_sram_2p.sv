@@ -8,7 +8,8 @@ module pchd_sram_2p (
   input  logic        rd_rst_n,
   input  logic        rd_en,
   input  logic [7:0]  rd_addr,
-  output logic [31:0] rd_data
+  output logic [31:0] rd_data,
+  output logic        rd_clk_req
 );
 
   logic [31:0] dout;
@@ -51,6 +52,9 @@ module pchd_sram_2p (
     .B_BIST_DIN  (32'd0),
     .B_BIST_BM   (32'd0)
   );
+
+  // Request the read clock for a read and for its capture
+  assign rd_clk_req = rd_en | rd_pending;
 
   // Capture read data beside the macro
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin

@@ -3,6 +3,7 @@ module pchd_tb_fire (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  output logic        clk_req,
   input  logic        dec_wr_en,
   input  logic [7:0]  dec_wr_addr,
   input  logic [15:0] dec_wr_data,
@@ -38,9 +39,12 @@ module pchd_tb_fire (
   // Clock while decisions are written or a traceback runs
   assign gate_en = dec_wr_en | tbmem_en | tb_start | busy | bit_valid | done;
 
+  // Request the trunk clock for every edge of this gate
+  assign clk_req = gate_en;
+
   pchd_icg u_icg (
     .clk     (clk),
-    .en      (gate_en),
+    .en      (clk_req),
     .scan_en (scan_en),
     .gclk    (gclk)
   );

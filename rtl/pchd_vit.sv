@@ -3,6 +3,7 @@ module pchd_vit (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  output logic        clk_req,
   input  logic        pair_valid,
   input  logic        pair_last,
   input  logic [7:0]  pair_s0,
@@ -34,9 +35,12 @@ module pchd_vit (
   // Clock while pairs, branch metrics or results are in flight
   assign gate_en = pair_valid | branch_valid | dec_wr_en | final_step | fwd_done;
 
+  // Request the trunk clock for every edge of this gate
+  assign clk_req = gate_en;
+
   pchd_icg u_icg (
     .clk     (clk),
-    .en      (gate_en),
+    .en      (clk_req),
     .scan_en (scan_en),
     .gclk    (gclk)
   );

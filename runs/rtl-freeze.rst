@@ -48,3 +48,62 @@ RTL changes after the first synthesis
    * - ``a1e172b``
      - the reference table is written through constant part-selects
      - the design as the mutant check reads it lost table entries and failed the bench
+
+Release 1.2: trunk clock gate
+-----------------------------
+
+The one RTL change after the freeze is a clock gate above the unit gates, for release 1.2.
+Its reason is the power report of release 1.1 (``runs/power-01.rst``): with every unit gate
+shut, the ungated tree from the port to the unit gates, the seven macro clock pins and the
+memory wrappers' capture logic drew 0.70 mW of the 1.03 mW idle figure at the slow corner,
+and no placement of the unit gates removes that tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cells
+   * - ``u_trunk_icg`` between ``clk_core`` and the unit gates, the memories and the
+       wrappers' capture registers, enabled by the OR of every unit's ``clk_req``, every
+       wrapper's request and the core reset
+     - one ``sg13g2_slgcp_1`` and 34 gates of enable logic that no other gate shares
+   * - a ``clk_req`` output on each of the ten gated units and on both memory wrappers,
+       equal to the unit's gate enable, or to the macro enable or the read-pending
+       register of a wrapper
+     - none beyond the enable logic, which the unit gates already had
+   * - the packet reader's two full-toggle synchronizers on the free ``clk_core``
+       (``sync_clk``), with the reset synchronizers and the front-end run synchronizer
+     - none
+
+Synthesis of the changed RTL gives 33,956 cells against 33,374, since it maps the whole
+design again around the new ports. The ports behave as before, so the interface
+specification is unchanged, and the plan's clocking and reset sections describe the new
+gate. The ECO patches were carried onto the changed sources, with ECO 1's configuration
+request taking its wider enable.
+
+The bench figures are the same before and after, because the trunk gate opens in the same
+cycle as any gate below it. From ``make bench`` on the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (clk_core cycles)
+     - Budget
+     - Release 1.1
+     - Release 1.2
+   * - Equalization of a burst (``equalize_cycles``)
+     - 250
+     - 214
+     - 214
+   * - Decode attempt (``decode_cycles``)
+     - 800
+     - 465
+     - 465
+   * - Last sample to result (``decode_latency``, most)
+     - 1,200
+     - 950
+     - 950
+   * - Workload run (``cycles``)
+     -
+     - 19,729
+     - 19,729
