@@ -238,6 +238,22 @@ xprop:
 idle-power:
 	sh scripts/idle_power.sh $(CHECK_NETLIST)
 
+# Power of one netlist and one run by group, unit and clock branch
+# The activity is a SAIF of the idle or workload run, or the sign-off run's activity file.
+POWER_CORNER ?= slow_1p08V_125C
+POWER_SPEF ?=
+POWER_ACTIVITY ?=
+POWER_SCOPE ?= pchd_power_top/bench/dut
+POWER_SDC ?= $(SDC)
+POWER_LIBERTY ?=
+POWER_REPORT ?= build/checks/power_breakdown.txt
+
+power-breakdown:
+	@mkdir -p $(dir $(POWER_REPORT))
+	POWER_NETLIST=$(CHECK_NETLIST) POWER_SPEF=$(POWER_SPEF) POWER_CORNER=$(POWER_CORNER) \
+	  POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_SCOPE=$(POWER_SCOPE) POWER_SDC=$(POWER_SDC) \
+	  POWER_LIBERTY="$(POWER_LIBERTY)" POWER_REPORT=$(POWER_REPORT) sta -no_splash -exit scripts/power_breakdown.tcl
+
 utilization:
 	CHECK_STAGE=floorplan $(PNR_CMD) -exit scripts/check_utilization.tcl
 	CHECK_STAGE=place $(PNR_CMD) -exit scripts/check_utilization.tcl
@@ -251,11 +267,13 @@ checks-bad:
 	! python3 scripts/scan_shift.py $(CHECK_CASES)/scan_sce_tied.v --figures $(CHECK_CASES)/scan_sce_tied.txt
 	! XPROP_FIGURES=$(CHECK_CASES)/xprop.txt sh scripts/xprop.sh $(CHECK_CASES)/rf_ctrl_no_reset.v
 	! POWER_FIGURES=$(CHECK_CASES)/idle_power.txt sh scripts/idle_power.sh $(CHECK_CASES)/unit_gates_open.v
+	! POWER_NETLIST=$(CHECK_NETLIST) POWER_ACTIVITY=tests/cases/power_wrong_scope.saif POWER_SDC=$(SDC) \
+	  POWER_REPORT=$(CHECK_CASES)/power_breakdown.txt sta -no_splash -exit scripts/power_breakdown.tcl
 	! CHECK_STAGE=floorplan CHECK_LAYOUT=tests/cases/macros_only_floorplan.def \
 	  CHECK_FIGURES=$(CHECK_CASES)/utilization.txt $(PNR_CMD) -exit scripts/check_utilization.tcl
 	! SPARE_LAYOUT=$(FLOW_DIR)/global.odb SPARE_TABLE=$(CHECK_CASES)/spare_map.rst $(PNR_CMD) -exit scripts/spare_map.tcl
 
-.PHONY: scan-shift xprop idle-power utilization checks checks-bad
+.PHONY: scan-shift xprop idle-power power-breakdown utilization checks checks-bad
 
 # Sign-off from the RTL: layout to GDS, hand-off views, the project's own checks and the sign-off command
 SIGNOFF_ARGS ?=
