@@ -68,7 +68,7 @@ pictures: place
 
 cts: place
 	$(call stage,cts,$(FLOW_DIR)/place.odb $(SDC) $(SHIFT_SDC) flow/cts.tcl $(FLOW_SHARED),$(LAYOUT) flow/cts.tcl)
-	@grep -E "^(Scene|Leaves split|Macro clock)" $(FLOW_DIR)/cts.log
+	@grep -E "^(Scene|Leaves split|Free sink|Free scan|Scan enable nets|Macro clock)" $(FLOW_DIR)/cts.log
 
 route: cts
 	$(call stage,route,$(FLOW_DIR)/cts.odb $(SDC) $(SHIFT_SDC) flow/route.tcl $(FLOW_SHARED),$(LAYOUT) flow/route.tcl)
@@ -217,7 +217,11 @@ clean:
 bench:
 	sh tb/run.sh
 
-.PHONY: bench
+# Show that the bench rejects a trunk gate enable that misses a reset or a pulse
+trunk-enable-bad:
+	sh scripts/trunk_enable_bad.sh
+
+.PHONY: bench trunk-enable-bad
 
 # Integration checks, as continuous integration runs them
 ci:
@@ -288,7 +292,7 @@ POWER_PARASITICS = parasitics/slow_1p08V_125C.spef
 # The clock tree is measured again and the views are written last, from the parasitics of
 # that level's sign-off run.
 signoff-base: flow layout spare-map
-	$(MAKE) bench
+	$(MAKE) bench trunk-enable-bad
 	$(MAKE) scan-shift xprop utilization CHECK_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) utilization-level LEVEL=base
 	$(MAKE) checks-bad CHECK_NETLIST=$(FLOW_DIR)/final.v
@@ -324,7 +328,7 @@ clock-tree-level:
 	  CLOCK_RESERVE=$(CLOCK_RESERVE_$(LEVEL)) CLOCK_REPORT=build/checks/clock_tree_$(LEVEL).txt \
 	  $(PNR_CMD) -threads $(THREADS) -exit scripts/clock_tree.tcl > build/checks/clock_tree_$(LEVEL).log 2>&1 \
 	  || { grep -E "^(FAIL|Clock tree)" build/checks/clock_tree_$(LEVEL).log; exit 1; }
-	@grep -E "^(insertion|skew|free|Clock tree)" build/checks/clock_tree_$(LEVEL).log
+	@grep -E "^(insertion|skew|u_|Clock tree)" build/checks/clock_tree_$(LEVEL).log
 
 # Report a level's utilization on its final layout
 utilization-level:

@@ -110,13 +110,76 @@ proc unit_gates {unit} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
 }
 
-# Add up the free sink slots of the leaves under some unit gates
+# Find the clock gate above a clock pin, through buffers and inverters
+proc gate_above {iterm} {
+  set net [$iterm getNet]
+  for {set level 0} {$level < 32 && $net ne "NULL"} {incr level} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[$driver findITerm GCLK] ne "NULL"} {
+      return $driver
+    }
+    if {![is_repeater $driver]} {
+      return ""
+    }
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal]} {
+        set net [$input getNet]
+      }
+    }
+  }
+  return ""
+}
+
+# Find the gates under which a unit keeps its reserve of sink slots
+# A unit with a gate of its own keeps it there. A memory wrapper keeps it under the gates that
+# clock its read-data capture registers.
+proc reserve_gates {unit} {
+  set gates [unit_gates $unit]
+  if {[llength $gates] > 0} {
+    return $gates
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp "^${unit}\[./\]rd_data" [$inst getName]] || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set gate [gate_above [$inst findITerm CLK]]
+    if {$gate ne "" && [lsearch -exact $gates $gate] < 0} {
+      lappend gates $gate
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
+}
+
+# Tell a leaf that clocks registers from a net that only feeds the clock gates below it
+# A register on such a net is clocked a gate's delay ahead of every other register.
+proc register_leaf {leaf} {
+  foreach iterm [lindex $leaf 2] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential] && [$inst findITerm GCLK] eq "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Add up the free sink slots of the register leaves under some units' reserve gates
+# Each leaf's free slots are the fan-out limit less its loads.
 proc free_slots {units limit} {
   set free 0
   foreach unit $units {
-    foreach gate [unit_gates $unit] {
+    foreach gate [reserve_gates $unit] {
       foreach leaf [gate_leaves $gate] {
-        incr free [expr {max(0, $limit - [lindex $leaf 1])}]
+        if {[register_leaf $leaf]} {
+          incr free [expr {max(0, $limit - [lindex $leaf 1])}]
+        }
       }
     }
   }

@@ -55,7 +55,7 @@ foreach port [list $core_clock_port $fe_clock_port] {
 }
 puts "Clock ports given a root buffer: $mended"
 
-# Split the fullest leaves under the configuration and sequencer gates
+# Split the fullest register leaves under the gates that keep a reserve
 # The ECOs add flops to these leaves, so they keep free sink slots. A copy of the leaf's buffer on
 # the same parent net takes the eastern half of its sinks, which keeps the depth of the tree.
 proc leaf_driver {net} {
@@ -91,17 +91,17 @@ proc split_leaf {leaf name} {
     $iterm connect $split_net
   }
 }
-# Pick the fullest leaf under some units that a copy of its driver can split
+# Pick the fullest register leaf under some units that a copy of its driver can split
 # A leaf driven by a unit's gate itself is split by a copy of that gate, which opens on the
 # same enable.
 proc fullest_leaf {units} {
   set fullest ""
   foreach unit $units {
-    set gates [unit_gates $unit]
+    set gates [reserve_gates $unit]
     foreach gate $gates {
       foreach leaf [gate_leaves $gate] {
         set driver [leaf_driver [lindex $leaf 0]]
-        if {$driver eq "" || [llength [lindex $leaf 2]] < 2} {
+        if {$driver eq "" || [llength [lindex $leaf 2]] < 2 || ![register_leaf $leaf]} {
           continue
         }
         if {![is_repeater $driver] && [lsearch -exact $gates $driver] < 0} {
@@ -114,7 +114,7 @@ proc fullest_leaf {units} {
     }
   }
   if {$fullest eq ""} {
-    error "no leaf under $units is left to split"
+    error "no register leaf under $units is left to split"
   }
   return $fullest
 }
@@ -126,7 +126,7 @@ proc split_name {leaf index} {
   return [$driver getName]_copy$index
 }
 
-# Give the configuration gate its own slots first, then both units theirs together
+# Split register leaves until each gate keeps its reserve of free sink slots
 set splits 0
 foreach {unit slots} $eco_unit_slots {
   while {[free_slots [list $unit] $design_max_fanout] < $slots} {
@@ -134,14 +134,10 @@ foreach {unit slots} $eco_unit_slots {
     set leaf [fullest_leaf [list $unit]]
     split_leaf $leaf [split_name $leaf $splits]
   }
-}
-while {[free_slots $eco_clock_units $design_max_fanout] < $eco_free_slots} {
-  incr splits
-  set leaf [fullest_leaf $eco_clock_units]
-  split_leaf $leaf [split_name $leaf $splits]
+  puts "Free sink slots under $unit: [free_slots [list $unit] $design_max_fanout], reserve $slots"
 }
 global_connect
-puts "Leaves split under $eco_clock_units: $splits, free sink slots [free_slots $eco_clock_units $design_max_fanout]"
+puts "Leaves split for the reserves: $splits"
 
 # Repair slew, load and fan-out to the library's limits
 # Case analysis leaves the scan enable and test mode trees with no slew, although shift mode
@@ -151,6 +147,103 @@ estimate_parasitics -placement
 set_max_fanout $design_max_fanout [current_design]
 unset_case_analysis [get_ports $mode_ports]
 repair_design -max_wire_length $design_max_wire_length
+
+# Keep free scan enable loads beside the gates that the ECOs' registers join
+# Each new register loads scan_en, and the repaired tree leaves every net full. A buffer
+# below the fullest net near a gate takes half its loads, which frees slots on both nets.
+# Buffers and inverter pairs are followed, and nets of the other polarity are left out.
+proc scan_enable_nets {} {
+  set root [[[ord::get_db_block] findBTerm $::scan_enable_port] getNet]
+  set nets [list $root]
+  set pending [list [list $root 0]]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net inverted
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![is_repeater $inst]} {
+        continue
+      }
+      set next_inverted [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? !$inverted : $inverted}]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          if {!$next_inverted} {
+            lappend nets [$output getNet]
+          }
+          lappend pending [list [$output getNet] $next_inverted]
+        }
+      }
+    }
+  }
+  return $nets
+}
+proc scan_enable_near {unit reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [[lindex [reserve_gates $unit] 0] getLocation] gx gy
+  set near {}
+  foreach net [scan_enable_nets] {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        if {(abs($x - $gx) + abs($y - $gy)) / double($dbu) <= $reach} {
+          lappend loads $iterm
+        }
+      }
+    }
+    if {[llength $loads] > 0} {
+      lappend near [list $net $loads]
+    }
+  }
+  return $near
+}
+proc scan_enable_free {unit reach} {
+  set free 0
+  foreach entry [scan_enable_near $unit $reach] {
+    set net [lindex $entry 0]
+    incr free [expr {max(0, $::design_max_fanout - [llength [$net getITerms]] + 1)}]
+  }
+  return $free
+}
+set scan_splits 0
+foreach {unit slots} $scan_enable_reserve {
+  while {[scan_enable_free $unit $scan_enable_reach] < $slots} {
+    set fullest ""
+    foreach entry [scan_enable_near $unit $scan_enable_reach] {
+      set net [lindex $entry 0]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCE"} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] >= 4 && ($fullest eq "" || [llength $loads] > [llength [lindex $fullest 1]])} {
+        set fullest [list $net $loads]
+      }
+    }
+    if {$fullest eq ""} {
+      error "no scan enable net near $unit is left to split, [llength [scan_enable_near $unit $scan_enable_reach]] nets with [scan_enable_free $unit $scan_enable_reach] free loads"
+    }
+    lassign $fullest net loads
+    incr scan_splits
+    set moved [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
+    lassign [[[lindex $moved 0] getInst] getLocation] x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] scan_enable_split_$scan_splits]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set split_net [odb::dbNet_create $block scan_enable_split_${scan_splits}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $split_net
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+  }
+  puts "Free scan enable loads within $scan_enable_reach um of the $unit gate: [scan_enable_free $unit $scan_enable_reach], reserve $slots"
+}
+global_connect
+puts "Scan enable nets split for the reserves: $scan_splits"
 
 # Take the port budgets of both modes from the built tree
 set ::clock_tree_built 1

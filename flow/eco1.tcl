@@ -36,13 +36,14 @@ set touched_nets [dict create]
 # Copy the guard on the Fire pass with its cone
 # The guard is the ECO netlist's gate that joins the pass register with the new compare.
 set pass_register {u_tb_fire.pass$_DFFE_PP0P_}
-lassign [eco_join_gate $pass_register Q] guard guard_input guard_output
-puts "Guard gate: $guard ($eco_master($guard)), pass on $guard_input"
+lassign [eco_join_gate $pass_register Q] guard guard_input guard_output guard_inversions
+puts "Guard gate: $guard ($eco_master($guard)), pass on $guard_input through $guard_inversions inverters"
 set guard_net [eco_net [dict get $eco_pins($guard) $guard_output]]
 
 # Restore the pass polarity behind an inverting guard
+# The kit's inverting cells drive Y, the others X.
 set passed_net $guard_net
-if {$guard_output eq "Y"} {
+if {($guard_inversions + ($guard_output eq "Y")) % 2 == 1} {
   set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_1] [eco_name passed]]
   lappend new_cells $inverter
   [$inverter findITerm A] connect $guard_net
@@ -59,18 +60,10 @@ puts "Pass loads moved to the guard: $moved"
 
 # Open the configuration gate on every word read for it
 # The thresholds load from the word as it is read, a cycle before the write that opens the
-# gate in the base, so the gate takes the ECO netlist's wider enable.
-set config_gate [$block findInst {u_cfg.u_icg.u_cell}]
-set gate_pin [$config_gate findITerm GATE]
-set old_enable [$gate_pin getNet]
-set enable_net [eco_net [dict get $eco_pins(u_cfg.u_icg.u_cell) GATE]]
-if {$enable_net ne $old_enable} {
-  $gate_pin disconnect
-  $gate_pin connect $enable_net
-  touch_net $old_enable
-  touch_net $enable_net
-}
-puts "Configuration gate enable: [$old_enable getName] -> [$enable_net getName]"
+# gate in the base, so the gate takes the ECO netlist's wider enable. The trunk gate keeps its
+# enable, because a word is read for the configuration only while the packet reader is in its
+# CONFIG state, and the reader's own request, which is part of that enable, is then high.
+follow_gate_enable {u_cfg.u_icg.u_cell}
 puts "New cells: [llength $new_cells], of them registers: [llength $new_registers]"
 
 # Place the new cells beside their loads, all others locked
@@ -128,6 +121,16 @@ if {[llength $buffers] > 0} {
 
 # Route the touched nets again
 route_touched $report_dir/route_drc.rpt
+
+# Size the new logic for setup on its routed wires, and route again
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+global_route -start_incremental
+if {[llength [size_new_cells $new_cells $eco_setup_margin]] > 0} {
+  place_new_cells $new_cells
+  route_touched $report_dir/route_drc.rpt
+} else {
+  global_route -end_incremental
+}
 
 # Delay the new registers' short paths, and route again
 # The new flops may sit on other leaves than the flops that feed them, so a direct link can

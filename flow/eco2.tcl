@@ -266,14 +266,10 @@ foreach point $points {
 set old_drivers {}
 dict for {block_net point} $replaced {
   lassign $point eco_net inverted
-  set net [eco_net $eco_net]
   if {$inverted} {
-    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_1] [eco_name ${eco_net}_inverted]]
-    lappend new_cells $inverter
-    [$inverter findITerm A] connect $net
-    set net [odb::dbNet_create $block [eco_net_name ${eco_net}_inverted]]
-    [$inverter findITerm Y] connect $net
-    touch_net $net
+    set net [complement_net $eco_net]
+  } else {
+    set net [eco_net $eco_net]
   }
   set old [$block findNet $block_net]
   foreach iterm [$old getITerms] {
@@ -800,6 +796,16 @@ if {[llength $buffers] > 0} {
 
 # Route the touched nets again
 route_touched $report_dir/route_drc.rpt
+
+# Size the new logic for setup on its routed wires, and route again
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+global_route -start_incremental
+if {[llength [size_new_cells $new_cells $eco_setup_margin]] > 0} {
+  place_new_cells $new_cells
+  route_touched $report_dir/route_drc.rpt
+} else {
+  global_route -end_incremental
+}
 
 # Delay the new registers' short paths, and route again
 # The new flops may sit on other leaves than the flops that feed them, so a direct link can

@@ -1,5 +1,10 @@
 # Shared procedures of the ECO scripts
 
+# Allow deep cones
+# The pattern walk recurses once a net, and the trunk gate's enable sits behind the gate
+# enables of every unit, so its cone is deeper than Tcl's default limit.
+interp recursionlimit {} 100000
+
 # Read a synthesized netlist into cell, pin and driver tables
 # Names are kept as the netlist writes them, without the escape and its closing space.
 proc read_eco_netlist {path} {
@@ -261,6 +266,58 @@ proc twin_gate {master_name output inputs} {
   return ""
 }
 
+# Give a block net with the complement of an ECO net, with as few new cells as possible
+# An inverter of the ECO netlist on either side of the net gives the complement, and a gate
+# with a complementary cell is copied as that cell. Only otherwise does a new inverter follow.
+proc complement_net {name} {
+  global eco_driver eco_master eco_pins eco_loads new_cells
+  set block [ord::get_db_block]
+  set complements {nand2 and2 and2 nand2 nor2 or2 or2 nor2 nand3 and3 and3 nand3 nor3 or3 or3 nor3
+    nand4 and4 and4 nand4 nor4 or4 or4 nor4 xor2 xnor2 xnor2 xor2 a21oi a21o a21o a21oi}
+  if {[info exists eco_driver($name)]} {
+    lassign $eco_driver($name) inst pin
+    if {[string match sg13g2_inv_* $eco_master($inst)]} {
+      return [eco_net [dict get $eco_pins($inst) A]]
+    }
+  }
+  if {[info exists eco_loads($name)]} {
+    foreach load $eco_loads($name) {
+      lassign $load inst pin
+      if {[string match sg13g2_inv_* $eco_master($inst)] && [dict exists $eco_pins($inst) Y]} {
+        return [eco_net [dict get $eco_pins($inst) Y]]
+      }
+    }
+  }
+  if {[info exists eco_driver($name)]} {
+    lassign $eco_driver($name) inst pin
+    if {[regexp {^sg13g2_([a-z0-9]+)_[0-9]+$} $eco_master($inst) match family] && [dict exists $complements $family]} {
+      set twin [dict get $complements $family]
+      set master [[ord::get_db] findMaster sg13g2_${twin}_1]
+      set gate [odb::dbInst_create $block $master [eco_name ${inst}_complement]]
+      lappend new_cells $gate
+      set output [odb::dbNet_create $block [eco_net_name ${name}_complement]]
+      foreach {input input_net} $eco_pins($inst) {
+        if {$input eq $pin} {
+          continue
+        }
+        [$gate findITerm $input] connect [eco_net $input_net]
+      }
+      [$gate findITerm [expr {[regexp {^(nand|nor|xnor|a21oi)} $twin] ? "Y" : "X"}]] connect $output
+      touch_net $output
+      puts "Complement of $name: a copy of $inst as sg13g2_${twin}_1"
+      return $output
+    }
+  }
+  set net [eco_net $name]
+  set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_1] [eco_name ${name}_inverted]]
+  lappend new_cells $inverter
+  [$inverter findITerm A] connect $net
+  set output [odb::dbNet_create $block [eco_net_name ${name}_inverted]]
+  [$inverter findITerm Y] connect $output
+  touch_net $output
+  return $output
+}
+
 # Collect the fan-in registers of a net of the ECO netlist
 proc eco_cone_registers {name {seen {}}} {
   global eco_master eco_pins eco_driver
@@ -282,25 +339,38 @@ proc eco_cone_registers {name {seen {}}} {
 }
 
 # Find the ECO netlist's gate that joins a register's output with new logic
-# Returns the gate, its pin on the register and its output pin.
+# The search looks through inverters and buffers on the output. Returns the gate, its pin on
+# the register's net, its output pin and the number of inverters passed on the way.
 proc eco_join_gate {register pin} {
   global eco_pins eco_loads eco_master
   set block [ord::get_db_block]
-  set q_net [dict get $eco_pins($register) $pin]
-  foreach load $eco_loads($q_net) {
-    lassign $load inst input
-    if {[is_state_master $eco_master($inst)]} {
-      continue
-    }
-    foreach {other other_net} $eco_pins($inst) {
-      if {$other eq $input || [[[[ord::get_db] findMaster $eco_master($inst)] findMTerm $other] getIoType] eq "OUTPUT"} {
+  set pending [list [list [dict get $eco_pins($register) $pin] 0]]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net inversions
+    set pending [lrange $pending 1 end]
+    foreach load $eco_loads($net) {
+      lassign $load inst input
+      set master_name $eco_master($inst)
+      if {[is_state_master $master_name]} {
         continue
       }
-      foreach source [eco_cone_registers $other_net] {
-        if {[$block findInst $source] eq "NULL"} {
-          foreach {output output_net} $eco_pins($inst) {
-            if {[[[[ord::get_db] findMaster $eco_master($inst)] findMTerm $output] getIoType] eq "OUTPUT"} {
-              return [list $inst $input $output]
+      if {[regexp {^sg13g2_(inv|buf)_} $master_name match kind]} {
+        set output [expr {$kind eq "inv" ? "Y" : "X"}]
+        set next [expr {$kind eq "inv" ? $inversions + 1 : $inversions}]
+        lappend pending [list [dict get $eco_pins($inst) $output] $next]
+        continue
+      }
+      set master [[ord::get_db] findMaster $master_name]
+      foreach {other other_net} $eco_pins($inst) {
+        if {$other eq $input || [[$master findMTerm $other] getIoType] eq "OUTPUT"} {
+          continue
+        }
+        foreach source [eco_cone_registers $other_net] {
+          if {[$block findInst $source] eq "NULL"} {
+            foreach {output output_net} $eco_pins($inst) {
+              if {[[$master findMTerm $output] getIoType] eq "OUTPUT"} {
+                return [list $inst $input $output $inversions]
+              }
             }
           }
         }
@@ -308,6 +378,22 @@ proc eco_join_gate {register pin} {
     }
   }
   error "no gate joins $register/$pin with new logic"
+}
+
+# Connect a clock gate of the block to the enable that the ECO netlist gives it
+proc follow_gate_enable {name} {
+  global eco_pins
+  set gate [[ord::get_db_block] findInst $name]
+  set gate_pin [$gate findITerm GATE]
+  set old_enable [$gate_pin getNet]
+  set enable_net [eco_net [dict get $eco_pins($name) GATE]]
+  if {$enable_net ne $old_enable} {
+    $gate_pin disconnect
+    $gate_pin connect $enable_net
+    touch_net $old_enable
+    touch_net $enable_net
+  }
+  puts "Enable of $name: [$old_enable getName] -> [$enable_net getName]"
 }
 
 # Find the net of a pin's output, or make one
@@ -425,23 +511,39 @@ proc distance_to {inst x y} {
   return [expr {(abs($ix - $x) + abs($iy - $y)) / double($dbu)}]
 }
 
-# List the nets of a buffer tree from its root, through buffers only
+# List the nets of a buffer tree that carry the root's value
+# Buffers and inverter pairs are followed, and a net behind an odd number of inverters is
+# left out, since it has the other polarity.
 proc buffer_tree {root} {
   set nets [list $root]
-  set pending [list $root]
+  set seen [dict create [$root getName] 1]
+  set pending [list [list $root 0]]
   while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
+    lassign [lindex $pending 0] net inverted
     set pending [lrange $pending 1 end]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set master_name [[$inst getMaster] getName]
+      if {![$iterm isInputSignal]} {
         continue
       }
-      set next [[$inst findITerm X] getNet]
-      if {$next ne "NULL" && [lsearch -exact $nets $next] < 0} {
-        lappend nets $next
-        lappend pending $next
+      if {[string match sg13g2_buf_* $master_name]} {
+        set next [[$inst findITerm X] getNet]
+        set next_inverted $inverted
+      } elseif {[string match sg13g2_inv_* $master_name]} {
+        set next [[$inst findITerm Y] getNet]
+        set next_inverted [expr {!$inverted}]
+      } else {
+        continue
       }
+      if {$next eq "NULL" || [dict exists $seen [$next getName]]} {
+        continue
+      }
+      dict set seen [$next getName] 1
+      if {!$next_inverted} {
+        lappend nets $next
+      }
+      lappend pending [list $next $next_inverted]
     }
   }
   return $nets
@@ -592,18 +694,6 @@ proc eco_buffer_root {name} {
     set name [dict get $eco_pins($inst) A]
   }
   return $name
-}
-
-# Tell a leaf that clocks registers from a net that only feeds the clock gates below it
-# A register on such a net is clocked a gate's delay ahead of every other register.
-proc register_leaf {leaf} {
-  foreach iterm [lindex $leaf 2] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isSequential] && [$inst findITerm GCLK] eq "NULL"} {
-      return 1
-    }
-  }
-  return 0
 }
 
 # Hang a new register on the nearest leaf of its gates with a free sink slot
@@ -853,6 +943,41 @@ proc route_touched {report} {
   set touched_nets [dict create]
 }
 
+# Size the new cells for setup on the routed wires, every old cell held
+# Copied logic keeps the sizes that synthesis chose for short wires. Only sizing is allowed,
+# so the count of added cells stays as it is, and the resized cells are placed again.
+proc size_new_cells {cells margin} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $cells $inst] < 0 && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  set masters [dict create]
+  foreach inst $cells {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_timing -setup -sequence size -setup_margin $margin -skip_pin_swap -skip_gate_cloning
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  set resized {}
+  foreach inst $cells {
+    if {[[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} {
+      lappend resized $inst
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [lsearch -exact {POWER GROUND} [[$iterm getNet] getSigType]] < 0} {
+          touch_net [$iterm getNet]
+        }
+      }
+    }
+  }
+  puts "New cells resized for setup: [llength $resized]"
+  return $resized
+}
+
 # Tell whether a pin's fan-out reaches a register's data, through logic only
 proc reaches_register {iterm register {depth 0}} {
   set inst [$iterm getInst]
@@ -877,6 +1002,8 @@ proc reaches_register {iterm register {depth 0}} {
 
 # Move a register's functional loads to a new net, leaving its own next state on the old one
 # A gate that feeds both keeps its old input and is copied onto the new net for its other loads.
+# New cells stay on the old net, since the new logic itself may read the register through a
+# gate of the block.
 proc move_loads {net new_net register} {
   set block [ord::get_db_block]
   set moved 0
@@ -902,7 +1029,8 @@ proc move_loads {net new_net register} {
         continue
       }
       foreach load [[$output getNet] getITerms] {
-        if {![$load isInputSignal] || [reaches_register $load $register]} {
+        if {![$load isInputSignal] || [lsearch -exact $::new_cells [$load getInst]] >= 0
+            || [reaches_register $load $register]} {
           continue
         }
         if {$copy eq ""} {
@@ -1107,6 +1235,7 @@ proc eco_word {name} {
 }
 
 # Find the pattern word of a block net, indexing it by its word
+# Of several nets with one word, the index keeps one with room for more loads.
 proc block_word {net} {
   global block_words word_nets pattern_mask
   set name [$net getName]
@@ -1140,7 +1269,8 @@ proc block_word {net} {
         }
       }
       set word [cell_word [$master getName] $pin $values]
-      if {![info exists word_nets($word)]} {
+      if {![info exists word_nets($word)]
+          || ([net_loads $word_nets($word)] >= $::design_max_fanout && [net_loads $net] < [net_loads $word_nets($word)])} {
         set word_nets($word) $net
       }
     }

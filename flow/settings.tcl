@@ -134,13 +134,20 @@ set clock_ndr none
 set hold_margin 0.1
 set max_insertion_delay 2.7
 set max_clock_skew 0.6
-set eco_clock_units {u_cfg u_seq}
-set eco_free_slots 25
-# The threshold registers of both ECOs (16 and 8 flops) load on configuration writes, so
-# they must join the configuration gate's own leaves. Changes to the status word land under the
-# result unit's gate, which keeps slots of its own.
-set eco_unit_slots {u_cfg 24 u_result 4}
+# Each gate keeps its own reserve of free sink slots on leaves that clock registers. The
+# threshold registers of both ECOs (16 and 8 flops) load on configuration writes and join the
+# configuration gate's leaves, the sequencer takes ECO 1's and ECO 2's control flops, the result
+# unit takes changes to the status word, and each burst buffer's capture gate takes ECO 1's
+# rd_data[7:4].
+set eco_unit_slots {u_cfg 24 u_seq 3 u_result 4 u_bbuf0 4 u_bbuf1 4}
 set design_max_fanout 8
+# ECO logic is sized up to this setup slack on its routed wires, which sign-off reads about
+# 0.13 ns lower than the router's extraction.
+set eco_setup_margin 0.3
+# Free scan enable loads kept near the gates that the ECOs' new registers join (ECO 1 adds 16
+# under u_cfg and 8 capture bits, ECO 2 adds 8 under u_cfg and 3 under u_seq).
+set scan_enable_reserve {u_cfg 28 u_seq 6 u_bbuf0 6 u_bbuf1 6}
+set scan_enable_reach 150
 set design_max_wire_length 500
 
 # Routing

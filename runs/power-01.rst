@@ -27,7 +27,7 @@ base) and ``final_78de205e9c16`` on ``build/eco2/final.v``, as each folder's
 
 .. code-block:: text
 
-   C=/var/cache/pchd-clean5
+   C=path/to/release-1.1/build   # build folder of the release 1.1 whole run
    O=build/power-01
    TYP=/opt/orfs/flow/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
    cp $C/signoff/pchd-base/power/{ports.sdc,macro0.lib,macro1.lib} $O/

@@ -16,8 +16,8 @@ perl -0777 -pe '$n = 0; s/(sg13g2_sdfrbpq_1 [^;]*?\.SCE\()[^)]*\)/++$n == 1000 ?
 # Take the reset off the rf_ctrl[2] register
 perl -0777 -pe 's/(\\u_result\.rf_ctrl\[2\]\S* +\([^;]*?\.RESET_B\()[^)]*\)/${1}1\x27b1)/' "$netlist" > "$out/rf_ctrl_no_reset.v"
 
-# Hold every unit's clock gate open
-perl -0777 -pe 's/(sg13g2_slgcp_1 \\u_\w+\.u_icg\.u_cell [^;]*?\.GATE\()[^)]*\)/${1}1\x27b1)/g' "$netlist" > "$out/unit_gates_open.v"
+# Hold the trunk gate and every unit's clock gate open
+perl -0777 -pe 's/(sg13g2_slgcp_1 \\u_(\w+\.u_icg|trunk_icg)\.u_cell [^;]*?\.GATE\()[^)]*\)/${1}1\x27b1)/g' "$netlist" > "$out/unit_gates_open.v"
 
 # Check that every edit found its target
 for copy in scan_scd_tied scan_sce_tied rf_ctrl_no_reset unit_gates_open; do

@@ -160,45 +160,34 @@ if {$worst_lead ne ""} {
   }
 }
 
-# Count the free sink slots on the leaves under the unit gates
-# Each leaf's free slots are the fan-out limit less its loads.
-set total_free 0
-set counted_units $eco_clock_units
+# Count the free sink slots on the register leaves under each gate with a reserve
+# Each leaf's free slots are the fan-out limit less its loads. Leaves that clock only gates
+# take no new register, so they are left out.
 foreach {unit slots} $eco_unit_slots {
-  if {[lsearch -exact $counted_units $unit] < 0} {
-    lappend counted_units $unit
-  }
-}
-foreach unit $counted_units {
-  set gate [unit_gate $unit]
-  if {$gate eq ""} {
-    fail "no clock gate found under $unit"
+  set gates [reserve_gates $unit]
+  if {[llength $gates] == 0} {
+    fail "no clock gate with a reserve was found for $unit"
     continue
   }
-  set leaves {}
-  foreach unit_gate [unit_gates $unit] {
-    set leaves [concat $leaves [gate_leaves $unit_gate]]
+  set leaves 0
+  foreach gate $gates {
+    foreach leaf [gate_leaves $gate] {
+      if {![register_leaf $leaf]} {
+        continue
+      }
+      incr leaves
+      if {[lindex $leaf 1] > $design_max_fanout} {
+        fail "leaf [[lindex $leaf 0] getName] under $unit drives [lindex $leaf 1] sinks, over $design_max_fanout"
+      }
+    }
   }
   set free [free_slots [list $unit] $design_max_fanout]
-  figure ${unit}_leaves [llength $leaves]
+  figure ${unit}_gates [llength $gates]
+  figure ${unit}_register_leaves $leaves
   figure ${unit}_free_slots $free
-  if {[lsearch -exact $eco_clock_units $unit] >= 0} {
-    incr total_free $free
-  }
-}
-figure free_slots $total_free
-
-# Hold the base to the reserve of free slots that the ECOs were planned with
-# An ECO level has spent part of it, so its slots are only reported.
-if {$reserve} {
-  if {$total_free < $eco_free_slots} {
-    fail "the leaves under [join $eco_clock_units { and }] keep $total_free free sink slots, fewer than $eco_free_slots"
-  }
-  foreach {unit slots} $eco_unit_slots {
-    set free [free_slots [list $unit] $design_max_fanout]
-    if {$free < $slots} {
-      fail "the leaves under $unit keep $free free sink slots, fewer than $slots"
-    }
+  figure ${unit}_reserve $slots
+  if {$reserve && $free < $slots} {
+    fail "the register leaves under $unit keep $free free sink slots, fewer than $slots"
   }
 }
 

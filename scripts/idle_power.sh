@@ -10,6 +10,7 @@ corner=${POWER_CORNER:-slow_1p08V_125C}
 sdc=${POWER_SDC:-constraints/pchd_func.sdc}
 spef=${POWER_SPEF:-}
 limit=0.15
+limit_w=0.60e-3
 figures=${POWER_FIGURES:-build/checks/idle_power.txt}
 # An ECO level runs its own patched bench and cases, whose records differ from the base's
 source=${POWER_SOURCE:-.}
@@ -77,7 +78,7 @@ record workload "$load_from" "$load_to"
 echo "idle_power: power at $corner${spef:+ with $spef}, SRAM macros excluded"
 POWER_NETLIST=$netlist POWER_SDC=$sdc POWER_SPEF=$spef POWER_CORNER=$corner POWER_DIR=$build \
   sta -no_splash -exit scripts/idle_power.tcl > "$build/power.log" 2>&1 || { tail -10 "$build/power.log"; fail "power analysis failed"; }
-awk -v limit=$limit -v figures="$figures" '
+awk -v limit=$limit -v limit_w=$limit_w -v figures="$figures" '
   /^Activity of the/ { run = $4 }
   /^unannotated/ { unannotated[run] = $2 }
   /^Macro / { macro[run] = $5 }
@@ -93,7 +94,8 @@ awk -v limit=$limit -v figures="$figures" '
     ratio = cell["idle"] / cell["workload"]
     printf "idle_cell_power_w %.4e\nload_cell_power_w %.4e\nidle_macro_power_w %.4e\nload_macro_power_w %.4e\nidle_power_ratio %.4f\n", cell["idle"], cell["workload"], macro["idle"], macro["workload"], ratio > figures
     printf "idle_power: idle is %.1f%% of full load, limit %.0f%%\n", 100 * ratio, 100 * limit
-    exit (bad || ratio > limit) ? 2 : 0
+    printf "idle_power: idle standard-cell power is %.3f mW, limit %.2f mW\n", 1000 * cell["idle"], 1000 * limit_w
+    exit (bad || ratio > limit || cell["idle"] > limit_w) ? 2 : 0
   }' "$build/power.log"
 case $? in
   0) echo "idle_power: PASS" ;;

@@ -20,32 +20,38 @@ except = [
   "u_seq.last_equalized*",
   "u_seq.att_last*",
   # Gates that the burst-erasure script removes, as its reports/removed_cells.txt lists them
-  "_29718_",
   "_29719_",
-  "_29993_",
-  "_47143_",
-  "_47144_",
-  "_47263_",
-  "_47264_",
-  "_47265_",
-  "_47276_",
-  "_47277_",
-  "_47281_",
-  "_47441_",
-  "_47442_",
-  "_47443_",
-  "_47444_",
-  "_47445_",
-  "_47446_",
-  "_47447_",
-  "_47448_",
-  "_48036_",
-  "_48037_",
-  "_48038_",
-  "_48039_",
-  "_48040_",
-  "eco1__29924_",
-  "rebuffer8572",
+  "_29720_",
+  "_29730_",
+  "_29732_",
+  "_29762_",
+  "_31277_",
+  "_49350_",
+  "_49351_",
+  "_49455_",
+  "_49456_",
+  "_49457_",
+  "_49458_",
+  "_49459_",
+  "_49620_",
+  "_49621_",
+  "_49622_",
+  "_49623_",
+  "_49624_",
+  "_49626_",
+  "_49627_",
+  "_49628_",
+  "_49629_",
+  "_50205_",
+  "_50206_",
+  "_50207_",
+  "_50208_",
+  "_50210_",
+  "eco1__30275_",
+  "eco1__30276_",
+  "eco1__31328__split",
+  "remap12936",
+  "remap12965",
 ]
 reason = "the burst erasure adds the 8 ERASE_THR registers under the configuration gate and the sequencer's last-burst registers under its own gate, so only these sinks are new to the tree. The listed gates fed the old early trigger, mask set and position-3 uses, and are removed because nothing reads them once their loads move to the patched logic"
 
