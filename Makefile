@@ -379,10 +379,11 @@ eco1-registers eco2-registers eco3-registers: eco%-registers:
 	@grep -E "^(New|FAIL)" build/eco$*/reports/new_registers.log
 
 # Show that the clock-leaf check fails with a threshold register on a free-running leaf
+# The core reset synchronizer's leaf is free-running by design.
 eco1-registers-bad: eco1-registers
 	@mkdir -p build/checks
 	ECO_LAYOUT=build/eco1/final.odb BREAK_REGISTER='u_cfg.page_thr\[0\]$$_DFFE_PP1P_' \
-	  BREAK_LEAF=clknet_leaf_24_clk_core BREAK_OUTPUT=build/checks/eco1_free_leaf.odb \
+	  BREAK_LEAF_OF='u_core_rst.meta$$_DFF_PN0_' BREAK_OUTPUT=build/checks/eco1_free_leaf.odb \
 	  $(PNR_CMD) -exit scripts/break_clock_leaf.tcl > build/checks/eco1_free_leaf.log 2>&1
 	@ECO_START=build/eco1/reports/leaves_before.txt ECO_LAYOUT=build/checks/eco1_free_leaf.odb \
 	  ECO_TABLE=build/checks/eco1_free_leaf.rst $(PNR_CMD) -exit scripts/eco_registers.tcl \

@@ -8,9 +8,18 @@ if {$register eq "NULL"} {
   puts "FAIL: no register $::env(BREAK_REGISTER)"
   exit 1
 }
-# With no leaf named, take the clock net that drives the most clock gates and no register
+# Take the named leaf, or the leaf of a named register, or else the clock net that drives the
+# most clock gates and no register
 if {[info exists ::env(BREAK_LEAF)]} {
   set leaf [$block findNet $::env(BREAK_LEAF)]
+} elseif {[info exists ::env(BREAK_LEAF_OF)]} {
+  set other [$block findInst $::env(BREAK_LEAF_OF)]
+  if {$other eq "NULL"} {
+    puts "FAIL: no register $::env(BREAK_LEAF_OF)"
+    exit 1
+  }
+  set leaf [[$other findITerm CLK] getNet]
+  puts "[$leaf getName] clocks $::env(BREAK_LEAF_OF)"
 } else {
   set leaf ""
   set most 0
@@ -38,6 +47,10 @@ if {[info exists ::env(BREAK_LEAF)]} {
     exit 1
   }
   puts "[$leaf getName] clocks $most clock gates and no register"
+}
+if {$leaf eq "NULL"} {
+  puts "FAIL: no leaf $::env(BREAK_LEAF)"
+  exit 1
 }
 set clock [$register findITerm CLK]
 [$clock getNet] setDoNotTouch 0
