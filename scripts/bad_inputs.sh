@@ -7,8 +7,8 @@ netlist=${1:-build/flow/place.v}
 out=${2:-build/cases}
 mkdir -p "$out"
 
-# Tie the scan input of chain 3's first flop low
-sed 's/\.SCD(scan_in_gated_3)/.SCD(1'"'"'b0)/' "$netlist" > "$out/scan_scd_tied.v"
+# Tie chain 3's gated scan input low at its loads, the first flop or a hold buffer before it
+perl -pe 's/\.(SCD|A)\(scan_in_gated_3\)/.$1(1\x27b0)/g' "$netlist" > "$out/scan_scd_tied.v"
 
 # Tie the scan enable of the thousandth scan flop low, which leaves the chain's wiring intact
 perl -0777 -pe '$n = 0; s/(sg13g2_sdfrbpq_1 [^;]*?\.SCE\()[^)]*\)/++$n == 1000 ? "${1}1\x27b0)" : $&/ge' "$netlist" > "$out/scan_sce_tied.v"
