@@ -159,14 +159,22 @@ Clocks
      - the front end and the write ports of the burst buffers
 
 Every unit has one clock gate, and synthesis adds gates for register groups that share
-an enable, except in the configuration registers. The leaves under the configuration
-gate keep 24 free sink slots, both it and the sequencer's gate together at least 25, and
-the result unit's gate at least 4, because changes to the status word land there. The
-clock-tree step splits the fullest leaves under a gate until it does, and the clock-tree
-check counts all three. With no bursts only the tree up to
-the unit gates, the synchronizers and the front-end input register toggle. The tree of
-clk_core is held to 2.7 ns of insertion delay and 0.6 ns of skew at the slow corner
-over every sink, macro clock pins included, so that it balances with the DSP domain.
+an enable, except in the configuration registers. A trunk gate next to the root clocks
+the unit gates, the macros and the memory wrappers' capture registers, and opens on any
+of their requests, while the ten synchronizer registers run on a free branch from the
+root. With no bursts only the root, the free branch and the clk_fe tree toggle.
+
+Each gate that an ECO may add registers under keeps its own reserve of free sink slots
+on leaves that clock registers: 24 under the configuration gate for the two threshold
+registers, 3 under the sequencer's, 4 under the result unit's for changes to the status
+word, and 4 under each burst buffer's capture gate. The clock-tree step splits the
+fullest register leaf under a gate until its reserve is free, and the clock-tree check
+counts the slots gate by gate. Leaves that clock only other gates are not counted, since
+a register there would run a gate's delay ahead of its neighbours. The step also reports
+the free loads of the scan enable tree near those gates, which the new registers' scan
+enables join. The tree of clk_core is held to 2.7 ns of insertion delay and 0.6 ns of
+skew at the slow corner over every sink, macro clock pins included, so that it balances
+with the DSP domain.
 
 Port budgets
 ------------
