@@ -361,7 +361,7 @@ ECO_NETLIST = $(FLOW_DIR)/synth/pchd.v
 
 eco-layout:
 	$(call stage,$(ECO),$(ECO_START) $(ECO_NETLIST) flow/$(ECO).tcl flow/eco_common.tcl $(FLOW_SHARED),ECO_DIR=$(FLOW_DIR) ECO_START=$(ECO_START) ECO_NETLIST=$(ECO_NETLIST) $(LAYOUT) flow/$(ECO).tcl)
-	@grep -E "^(Guard|New cells|Cells added|Status bit|Spare|Hold slack|Antenna faults|Router violations|Extracted|FAIL)" $(FLOW_DIR)/$(ECO).log
+	@grep -E "^(Guard|New cells|Threshold|New loads|Cells added|Status bit|Spare|Hold slack|Antenna faults|Router violations|Extracted|FAIL)" $(FLOW_DIR)/$(ECO).log
 	$(call stage,gds,$(FLOW_DIR)/final.def flow/gds.py,$(GDS_CMD) flow/gds.py)
 
 # List each ECO's new registers with their clock leaves, and fail on one off a gate's leaf

@@ -66,18 +66,38 @@ puts "Pass loads moved to the guard: $moved"
 follow_gate_enable {u_cfg.u_icg.u_cell}
 puts "New cells: [llength $new_cells], of them registers: [llength $new_registers]"
 
+# Drive each threshold register's far loads through a buffer beside it
+# The threshold registers sit on the configuration gate's leaves at the west edge, and the
+# compare beside the sequencer in the east, so one strong buffer per output carries the
+# bit across the die.
+set far_buffers [buffer_far_loads {u_cfg.page_thr*}]
+puts "Threshold buffers: [llength $far_buffers]"
+
 # Place the new cells beside their loads, all others locked
 # The registers go first, within reach of their clock gates, and the logic follows them.
+# The threshold buffers are left out of the spreading and then put beside their registers.
 set gate_reach 100.0
-spread_new_cells $new_cells
+set buffers_only [lmap pair $far_buffers {lindex $pair 0}]
+set spread {}
+foreach inst $new_cells {
+  if {[lsearch -exact $buffers_only $inst] < 0} {
+    lappend spread $inst
+  }
+}
+spread_new_cells $spread
 pull_to_gates $new_registers $gate_reach
 set new_logic {}
-foreach inst $new_cells {
+foreach inst $spread {
   if {[lsearch -exact $new_registers $inst] < 0} {
     lappend new_logic $inst
   }
 }
 spread_new_cells $new_logic
+foreach pair $far_buffers {
+  lassign $pair buffer register
+  $buffer setLocation {*}[$register getLocation]
+  $buffer setPlacementStatus PLACED
+}
 join_regions
 clear_fillers $new_cells 40.0 15.2
 place_new_cells $new_cells
@@ -122,10 +142,18 @@ if {[llength $buffers] > 0} {
 # Route the touched nets again
 route_touched $report_dir/route_drc.rpt
 
-# Size the new logic for setup on its routed wires, and route again
+# Buffer the new loads on tight nets, size the new logic for setup, and route again
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 global_route -start_incremental
-if {[llength [size_new_cells $new_cells $eco_setup_margin]] > 0} {
+set buffers [isolate_new_loads $new_cells $eco_isolate_margin]
+if {[llength $buffers] > 0} {
+  spread_new_cells $buffers
+  join_regions
+  clear_fillers $buffers 20.0 7.6
+  place_new_cells $buffers
+  lappend new_cells {*}$buffers
+}
+if {[llength [size_new_cells $new_cells $eco_setup_margin]] + [llength $buffers] > 0} {
   place_new_cells $new_cells
   route_touched $report_dir/route_drc.rpt
 } else {

@@ -674,58 +674,7 @@ close $removed_file
 # The threshold registers must sit on the configuration gate's leaves at the west edge, while
 # the compare belongs beside the burst's peak and the sequencer in the east. One strong buffer
 # per output carries the bit across the die, and the compare is placed by its eastern pins.
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
-set far_buffers {}
-foreach inst $new_registers {
-  if {![string match {u_cfg.erase_thr*} [$inst getName]]} {
-    continue
-  }
-  set own {}
-  set pending [list [[$inst findITerm D] getNet]]
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      set driver [$iterm getInst]
-      if {[$iterm isOutputSignal] && [lsearch -exact $new_cells $driver] >= 0 && ![[$driver getMaster] isSequential]
-          && [lsearch -exact $own $driver] < 0} {
-        lappend own $driver
-        foreach input [$driver getITerms] {
-          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-            lappend pending [$input getNet]
-          }
-        }
-      }
-    }
-  }
-  foreach pin {Q Q_N} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set net [$iterm getNet]
-    set far {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [lsearch -exact $new_cells [$iterm getInst]] >= 0 && [lsearch -exact $own [$iterm getInst]] < 0} {
-        lappend far $iterm
-      }
-    }
-    if {[llength $far] == 0} {
-      continue
-    }
-    set buffer [odb::dbInst_create $block $buffer_master [eco_name [$inst getName]_${pin}_far]]
-    set output [odb::dbNet_create $block [eco_net_name [$inst getName]_${pin}_far]]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    foreach iterm $far {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    touch_net $output
-    lappend far_buffers [list $buffer $inst]
-    lappend new_cells $buffer
-  }
-}
+set far_buffers [buffer_far_loads {u_cfg.erase_thr*}]
 puts "Threshold buffers: [llength $far_buffers]"
 
 # Place the new cells beside their loads, all others locked
@@ -797,10 +746,18 @@ if {[llength $buffers] > 0} {
 # Route the touched nets again
 route_touched $report_dir/route_drc.rpt
 
-# Size the new logic for setup on its routed wires, and route again
+# Buffer the new loads on tight nets, size the new logic for setup, and route again
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 global_route -start_incremental
-if {[llength [size_new_cells $new_cells $eco_setup_margin]] > 0} {
+set buffers [isolate_new_loads $new_cells $eco_isolate_margin]
+if {[llength $buffers] > 0} {
+  spread_new_cells $buffers
+  join_regions
+  clear_fillers $buffers 20.0 7.6
+  place_new_cells $buffers
+  lappend new_cells {*}$buffers
+}
+if {[llength [size_new_cells $new_cells $eco_setup_margin]] + [llength $buffers] > 0} {
   place_new_cells $new_cells
   route_touched $report_dir/route_drc.rpt
 } else {

@@ -943,6 +943,121 @@ proc route_touched {report} {
   set touched_nets [dict create]
 }
 
+# Drive the far loads of new registers through a strong buffer beside each register
+# Returns the buffers, each with its register. The register's own hold logic stays on it.
+proc buffer_far_loads {pattern} {
+  global new_cells new_registers
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+  set far_buffers {}
+  foreach inst $new_registers {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    set own {}
+    set pending [list [[$inst findITerm D] getNet]]
+    while {[llength $pending] > 0} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [lsearch -exact $new_cells $driver] >= 0 && ![[$driver getMaster] isSequential]
+            && [lsearch -exact $own $driver] < 0} {
+          lappend own $driver
+          foreach input [$driver getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+              lappend pending [$input getNet]
+            }
+          }
+        }
+      }
+    }
+    foreach pin {Q Q_N} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set far {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [lsearch -exact $new_cells [$iterm getInst]] >= 0 && [lsearch -exact $own [$iterm getInst]] < 0} {
+          lappend far $iterm
+        }
+      }
+      if {[llength $far] == 0} {
+        continue
+      }
+      set buffer [odb::dbInst_create $block $buffer_master [eco_name [$inst getName]_${pin}_far]]
+      set output [odb::dbNet_create $block [eco_net_name [$inst getName]_${pin}_far]]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      touch_net $output
+      lappend far_buffers [list $buffer $inst]
+      lappend new_cells $buffer
+    }
+  }
+  return $far_buffers
+}
+
+# Move the new cells' loads on tight nets of the block behind a buffer of their own
+# A new load on a net of the block slows the block's own paths through that net, and the
+# ECO may not resize the block's cells, so a buffer beside the new loads leaves the old
+# net with one load in their place. Only nets with less setup slack than the margin are
+# buffered, each buffer being a new cell.
+proc isolate_new_loads {cells margin} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set nets [dict create]
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      dict lappend nets [$net getName] $iterm
+    }
+  }
+  set buffers {}
+  dict for {name loads} $nets {
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [lsearch -exact $cells [$driver getInst]] >= 0} {
+      continue
+    }
+    set pin_name [string map {[ \\[ ] \\]} "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || $slack >= $margin} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $master [eco_name ${name}_isolated]]
+    set output [odb::dbNet_create $block [eco_net_name ${name}_isolated]]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    touch_net $net
+    touch_net $output
+    lappend buffers $buffer
+    puts [format "New loads of %s moved behind a buffer: %d, slack %.3f ns" $name [llength $loads] $slack]
+  }
+  return $buffers
+}
+
 # Size the new cells for setup on the routed wires, every old cell held
 # Copied logic keeps the sizes that synthesis chose for short wires. Only sizing is allowed,
 # so the count of added cells stays as it is, and the resized cells are placed again.

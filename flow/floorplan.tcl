@@ -30,7 +30,10 @@ foreach inst [$block getInsts] {
 }
 puts [format "Netlist: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
-# Size the core from the utilization
+# Take the core frozen at RTL freeze
+# The outline was sized from the frozen netlist at the starting utilization, and the
+# limits hold the die area to it, so a later netlist keeps it and only reports its own
+# utilization.
 foreach lib [[ord::get_db] getLibs] {
   if {[$lib findSite $site] ne "NULL"} {
     set site_object [$lib findSite $site]
@@ -38,9 +41,9 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {[$site_object getWidth] / double($dbu)}]
 set row_height [expr {[$site_object getHeight] / double($dbu)}]
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {$row_height * round(sqrt($core_target / $width_over_height) / $row_height)}]
-set core_width [expr {$site_width * round($core_height * $width_over_height / $site_width)}]
+lassign $frozen_core core_width core_height
+puts [format "Starting utilization %.2f%% of the frozen core" \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 set die_ux [expr {$core_width + 2 * $core_margin_x}]
 set die_uy [expr {$core_height + 2 * $core_margin_y}]
 puts [format "Core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_ux $die_uy]

@@ -33,6 +33,8 @@ set tie_low {sg13g2_tielo L_LO}
 
 # Floorplan
 set core_utilization 0.46
+# Core of the outline frozen at RTL freeze, sized from that netlist at the starting utilization
+set frozen_core {1655.52 1103.76}
 set utilization_tolerance 0.02
 set width_over_height 1.5
 set core_margin_x 10.08
@@ -144,6 +146,8 @@ set design_max_fanout 8
 # ECO logic is sized up to this setup slack on its routed wires, which sign-off reads about
 # 0.13 ns lower than the router's extraction.
 set eco_setup_margin 0.3
+# New loads on a block net with less setup slack than this go behind a buffer of their own.
+set eco_isolate_margin 0.2
 # Free scan enable loads kept near the gates that the ECOs' new registers join (ECO 1 adds 16
 # under u_cfg and 8 capture bits, ECO 2 adds 8 under u_cfg and 3 under u_seq).
 set scan_enable_reserve {u_cfg 28 u_seq 6 u_bbuf0 6 u_bbuf1 6}

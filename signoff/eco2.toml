@@ -25,13 +25,13 @@ except = [
   "_29730_",
   "_29732_",
   "_29762_",
+  "_31275_",
   "_31277_",
   "_49350_",
   "_49351_",
   "_49455_",
   "_49456_",
   "_49457_",
-  "_49458_",
   "_49459_",
   "_49620_",
   "_49621_",
@@ -49,9 +49,8 @@ except = [
   "_50210_",
   "eco1__30275_",
   "eco1__30276_",
-  "eco1__31328__split",
-  "remap12936",
-  "remap12965",
+  "rebuffer9216",
+  "remap10077",
 ]
 reason = "the burst erasure adds the 8 ERASE_THR registers under the configuration gate and the sequencer's last-burst registers under its own gate, so only these sinks are new to the tree. The listed gates fed the old early trigger, mask set and position-3 uses, and are removed because nothing reads them once their loads move to the patched logic"
 
