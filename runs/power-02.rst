@@ -106,14 +106,72 @@ Results
      - 147, +0.314
      - 147, +0.210
 
-Trial 1 is the layout of release 1.2. Its ECO figures were reached after the ECO scripts
-were carried onto the new netlist. A first run of ECO 1 copied the trunk gate's whole
-enable cone again from the ECO netlist, 58 unsized cells, which gave 187 cells and
+Trial 1 was taken over trial 2 by that rule. Its ECO figures were reached after the ECO
+scripts were carried onto the new netlist. A first run of ECO 1 copied the trunk gate's
+whole enable cone again from the ECO netlist, 58 unsized cells, which gave 187 cells and
 -0.368 ns on that enable; ECO 1 now keeps the trunk gate's enable, whose value its wider
 configuration enable does not change, and sizes its new cells on their routed wires. A
 first run of ECO 2 added 153 cells; building an inverted point from a complementary cell,
 indexing the block net with room for loads among nets of one pattern, and following the
 scan enable tree through inverter pairs brought it to 147.
 
+Trial 3: the frozen outline
+---------------------------
+
+A first whole run of trial 1 (commit ``7c2e165``) failed the base's DRC. The floorplan had
+sized the core from the new netlist at 46% utilization, which grew the die from
+1,675.68 by 1,126.44 um to 1,681.44 by 1,130.22 um, past the locked die-area goal, and moved
+the north macro row by one row pitch. The row under each north macro then had its N-well at
+the top, and the tie cells that the repair placed under the macros' corners came 1.6 um
+from the macros' N-well, against 1.8 um (five ``NW.b1`` markers). The run was stopped during
+the base's sign-off, and ``runs/runs.csv`` lists it as ``signoff-06a``.
+
+Trial 3 takes the core frozen at RTL freeze (1,655.52 by 1,103.76 um), which puts the new
+netlist at 46.18% starting utilization and the macros where release 1.1 had them. On it the
+base reached +0.659 ns at global route, with an insertion delay of 2.041 ns and a skew of
+0.350 ns, and 9.423 mW on the sign-off workload at the typical corner (``--only power``).
+ECO 1 then added 116 cells and ended at -0.001 ns, on the base's path from the packet
+reader's ``reading`` register to its free toggle: ECO 1's configuration take loads five
+nets of that register's buffer tree, and a block cell may not be resized. Moving the new
+loads of every block net with under 0.2 ns of slack behind a buffer of their own gave
+121 cells and +0.292 ns, and ECO 2 +0.182 ns, on ECO 1's ``PAGE_THR`` compare, whose
+registers drove the wire across the die themselves. A strong buffer beside each
+``PAGE_THR`` register, as ECO 2 has for ``ERASE_THR``, then left both ECOs at the base's own
+slack:
+
+.. list-table:: Trial 3, global route with the router's extraction
+   :header-rows: 1
+
+   * - Level
+     - Cells added
+     - Setup WNS (ns)
+     - Worst path
+   * - Base
+     -
+     - +0.659
+     - the Viterbi decoder's add-compare-select
+   * - ECO 1, first form on this base
+     - 116
+     - -0.001
+     - ``u_pkt_rd.reading`` to ``u_pkt_rd.buf_free[1]``, through ECO 1's new loads
+   * - ECO 1, tight nets buffered
+     - 121
+     - +0.292
+     -
+   * - ECO 2 on that ECO 1
+     - 144
+     - +0.182
+     - ``u_cfg.page_thr[4]`` across the die to a sequencer gate's enable
+   * - ECO 1, threshold buffers too
+     - 137
+     - +0.659
+     - the base's
+   * - ECO 2 on it
+     - 144
+     - +0.661
+     - the base's
+
+Trial 3 is the layout of release 1.2, and ``runs/signoff-06.rst`` gives its sign-off figures.
+
 Not run for the trials: the sign-off power of trial 2, and the sign-off timing of ECO 2 on
-either trial. The sign-off figures of the adopted layout are in ``runs/signoff-06.rst``.
+any trial.

@@ -32,3 +32,4 @@ signoff-05b,e84a672,signoff,,,,,,,,"second make signoff SIGNOFF_ARGS=--record of
 signoff-05,e84a672,signoff,0.395,0.000,0.061,0,0,633806,39481,"make signoff SIGNOFF_ARGS=--record of release 1.1 from a clean checkout, 14548 s beside the release runs: SIGNOFF PASS at base (+1.015), ECO 1 (+0.288), ECO 2 (+0.394) and ECO 3 (+0.395); hold +0.060/+0.061/+0.061/+0.061; skew over every sink 0.274/0.335/0.351/0.351 ns; idle 11.2% at each level; views within 1.3 ps; ECO 3 0 cells added or moved, 7 metal and via masks changed; figures of ECO 3 in the columns"
 power-t1,c3b7f2d,route,0.534,0.000,0.061,0,0,631482,39663,"release 1.2 trial 1: trunk clock gate in the RTL, per-gate sink reserves; 2 min from synthesis to routing at 4 threads; sign-off power_mw 9.440 (typical, --only power), idle 0.317 mW and workload 8.693 mW at the slow corner with the router's extraction; insertion 2.310 ns, skew 0.309 ns; ECO 1 127 cells, +0.283 ns at global route, +0.124 ns in sign-off slack; ECO 2 147 cells, +0.314 ns (runs/power-02.rst)"
 power-t2,uncommitted,route,0.626,0.000,0.060,0,0,630618,39529,"release 1.2 trial 2: trial 1 with the free branch's single-load clock buffers rebuilt as sg13g2_buf_1; idle 0.277 mW and workload 8.653 mW at the slow corner with the router's extraction; insertion 2.299 ns, skew 0.319 ns; ECO 1 126 cells, +0.313 ns; ECO 2 147 cells, +0.210 ns at global route; not taken (runs/power-02.rst)"
+signoff-06a,7c2e165,signoff,0.534,0.000,0.061,0,5,631482,39663,"first make signoff SIGNOFF_ARGS=--record of release 1.2 from a clean checkout: the core was sized from the new netlist, so the die grew to 1,681.44 by 1,130.22 um, past the locked area goal, and the base's DRC found 5 NW.b1 markers between tie cells and the north macros' corners; stopped in the base's sign-off run after 48 minutes (runs/power-02.rst, trial 3)"
