@@ -253,9 +253,10 @@ estimate_parasitics -placement
 # Repair setup in both modes at both corners
 repair_timing -setup
 
-# Clock each macro no later than the registers that capture its read data
+# Clock each macro ahead of the registers that capture its read data
 # The read paths leave about 1.3 ns, so a macro that the tree clocks late takes its pin off the
-# leaf buffer and onto the net that feeds it, one level at a time.
+# leaf buffer and onto the net that feeds it, one level at a time. The lead is kept with a
+# margin, because the estimate here reads the tree a few picoseconds apart from extraction.
 estimate_parasitics -placement
 proc pin_arrival {iterm} {
   return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
@@ -270,7 +271,7 @@ dict for {macro_clock register_clocks} $capture_of {
   for {set level 0} {$level < 3} {incr level} {
     set earliest [tcl::mathfunc::min {*}[lmap iterm $register_clocks {pin_arrival $iterm}]]
     set arrival [pin_arrival $macro_clock]
-    if {$arrival <= $earliest} {
+    if {$arrival <= $earliest - $macro_clock_lead} {
       break
     }
     set leaf [$macro_clock getNet]

@@ -45,6 +45,8 @@ set north_row {u_bbuf0 u_sbank0 u_sbank1 u_tbmem}
 set south_row {u_bbuf1 u_sbank2 u_sbank3}
 set east_macro u_tbmem
 set capture_distance 50
+# Least lead of a macro's clock over its capture registers' at the tree step
+set macro_clock_lead 0.03
 set capture_register_pattern {rd_data}
 
 # Pins
