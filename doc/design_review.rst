@@ -6,7 +6,8 @@ and the plan alone, by working concrete cases through it. A second reading of th
 added cases 11 to 14, and the ECO work found cases 15 to 17 in the plan's provisions
 for the ECOs. Cases 18 to 22 come from the review of the plan for release 1.1 (spare
 cells and the metal-only ECO 3), where they are findings 11 to 15, and case 23 from the
-ECO 3 work. Each fault below is fixed in :doc:`plan` or :doc:`interface`,
+ECO 3 work. Cases 24 to 28 come from the review of the plan for release 1.2 (power
+recovery), where they are findings 16 to 20. Each fault below is fixed in :doc:`plan` or :doc:`interface`,
 and the last column names the bench run (``+test=NAME``), check or flow run that
 shows the fix. Severity is that of the fault in the plan as reviewed.
 
@@ -218,3 +219,56 @@ shows the fix. Severity is that of the fault in the plan as reviewed.
        cell to the Fire result. No spare flop, clock pin or scan link changes, and no
        spare is needed, since the Fire result drives 5 pins afterwards.
      - ``make eco3`` (``runs/signoff-05.rst``), ``make eco3-equiv``, ECO 3 sign-off
+   * - 24
+     - high
+     - Release 1.2 lays out ECO 2 again and makes ECO 3 metal-only on it, while the
+       documents still took B1's masks from 1.1, so B2's metal list would be ordered on a
+       placement that differs in every front-end layer.
+     - Release 1.2 supersedes 1.1 for every stepping, as 1.1 did 1.0. B1's full mask set
+       comes from 1.2's ECO 2 and B2's list is taken against it. Release 1.1 stays
+       buildable from its commit, with its figures in ``runs/signoff-05.rst``.
+     - ``make eco3-masks`` against 1.2's ECO 2 in ``runs/signoff-06.rst``, and the README's
+       and the integration notes' release sections
+   * - 25
+     - high
+     - A gate above the unit gates enabled by "a unit busy or a packet waiting" stays shut
+       after a core reset with no traffic, since ``queue_ready`` is set only on a packet
+       reader edge and the front end is held in reset until then, so ``smp_ready`` never
+       rises. An ``rf_ctrl`` pulse at an attempt's end would also last until the next
+       packet.
+     - The trunk gate's enable is the OR of every gate enable below it and every memory
+       wrapper's request, and the core reset opens it.
+     - ``+test=core_reset`` and ``+test=fe_reset`` on the routed netlist (sign-off gate
+       simulation), the bench's one-cycle check of ``rf_ctrl[1]`` in every run, and
+       ``make trunk-enable-bad``, in which the bench fails on the busy-only enable
+       (``smp_ready`` stays low) and on an enable without the result unit's request
+       (``rf_ctrl[1]`` high for more than one cycle)
+   * - 26
+     - high
+     - The plan took the base's margins, but ECO 1 had +0.29 ns on ``PAGE_THR`` and
+       ECO 2's skew was 0.08 ns over the base's, so a tree that suits the base can fail
+       ECO 1's setup or ECO 2's skew with a frozen tree and at most 150 cells.
+     - Every trial runs ECO 1 and ECO 2 on its base and is judged by their slack,
+       insertion delay and skew as well as the base's.
+     - the trial table of ``runs/power-02.rst``, and the figures of all four levels in
+       ``runs/signoff-06.rst``
+   * - 27
+     - medium
+     - Re-clustering removes the free sink slots that 1.1 kept by chance, and the count
+       included leaves that clock only gates, which the register check refuses.
+     - Each gate keeps its own reserve on leaves that clock registers: 24 under the
+       configuration gate, 3 under the sequencer's, 4 under the result unit's and 4 under
+       each burst buffer's capture gate. The clock-tree check counts them per gate.
+     - ``make clock-tree-level LEVEL=base`` (``runs/signoff-06.rst``), which fails below a
+       reserve, and the ECO register checks
+   * - 28
+     - medium
+     - The ungated tree also reaches the seven macro clock pins, each wrapper's capture
+       logic and the west-edge synchronizers, so moving the unit gates would not reach the
+       idle target.
+     - A trunk gate above the unit gates, with the macro clocks and capture logic below it
+       and a small free branch for the synchronizers and reset logic, as an RTL change
+       whose reason is the power report.
+     - the idle breakdown by clock branch before (``runs/power-01.rst``) and after
+       (``runs/power-02.rst``, ``runs/signoff-06.rst``), slow corner with the run's
+       parasitics

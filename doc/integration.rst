@@ -57,6 +57,20 @@ Clocks and resets
 resets are active low and may be asserted at any time. The block synchronizes their
 release itself, so the top level needs no reset synchronizer of its own for them.
 
+From release 1.2, ``clk_core`` enters the block through one root buffer and splits into two
+branches. The trunk gate (``u_trunk_icg``) drives the unit gates, the seven SRAM clock pins
+and the memory wrappers' capture registers, and it is open only while some unit, memory or
+the core reset asks for the clock. A small free-running branch clocks the ten registers of
+the reset synchronizers, the front-end run synchronizer and the packet reader's full
+synchronizers. Between bursts the trunk gate is shut, and the block's clock power falls to
+that of the root buffer, the free branch and ``clk_fe``'s tree. The block opens the gate
+itself in the cycle that any request rises, so no port of the block waits for it, and in
+scan shift ``scan_en`` holds it open like every other gate.
+
+The Liberty views carry timing only, with no power groups. Take the block's power for your
+budget from the table in Power, which gives each level's workload power at the typical
+corner and its idle standard-cell power at the slow corner.
+
 The mean clock arrival at the block's registers is the reference of every port budget
 (see Port budgets). It is the mean of the register clock pins' arrivals, midway between
 early and late, counted from the clock edge at the block's pin. Macro clock pins and
@@ -589,8 +603,13 @@ What was not checked
 * The IR drop is static, at the workload's average power. No dynamic drop was analysed.
 * Only functional and shift modes are timed. A capture cycle with ``test_mode`` at 1 has
   no constraints of its own.
-* The bench catches 26 of 30 mutants at every level (19 of 20 in control logic). The
-  survivors, listed below, cannot show at the ports.
+* The bench catches 24 of 30 mutants at the base, ECO 2 and ECO 3 and 23 of 30 at ECO 1,
+  against a bar of 26, so the mutant check is open at every level (``tb/pending``). In
+  control logic it catches 17 of 20 at the base and 18 of 20 at the ECO levels. The
+  survivors, listed below, change no port in any case, and the bench may not be edited.
+  Two of them come with the trunk gate: its enable without the sova unit's request, which
+  by reading of the RTL the sequencer's request covers, and the bmu request stuck at 1,
+  which keeps the trunk open and costs only power.
 * Hold margin at the fast corner is small, 0.060 ns in the base and 0.061 ns with the ECOs,
   and flat timing of the top with this block has not been run.
 * Idle power (see Power) leaves the SRAMs out, and is taken at the slow corner with the
@@ -625,8 +644,9 @@ What was not checked
      - 15
      - 15
 
-The mutants that survive are the same at every level. Their numbers differ, because each
-level draws from its own sources. The table gives the number at each level as
+The mutants that survive are the same at every level but one, ``u_cfg.page_thr[7]``,
+which only ECO 1's draw holds. Their numbers differ, because each level draws from its
+own sources. The table gives the number at each level as
 ``build/signoff/<run>/mutants/mutants.csv`` lists it.
 
 .. list-table:: Mutant survivors
@@ -653,6 +673,27 @@ level draws from its own sources. The table gives the number at each level as
      - 2
      - 2
      - The bank's macro is clocked half a cycle early, and every case still passes.
+   * - ``u_sova.u_icg.en`` stuck at 0 in the trunk gate's enable
+     - all, survived
+     - 11
+     - 11
+     - 12
+     - 12
+     - By reading of the RTL, the sova unit works only during an equalization or a front-end clear, and the sequencer's own request holds the trunk gate open through both.
+   * - ``u_bbuf1.rd_pending`` never reset
+     - all, survived
+     - 14
+     - 15
+     - 15
+     - 15
+     - A stale read-pending bit after a reset only loads the capture register once more, and every reader marks its own read valid before it uses that register.
+   * - ``u_cfg.page_thr[7]`` inverted
+     - all, survived
+     -
+     - 12
+     -
+     -
+     - Moves ``PAGE_THR`` by 128, and no ECO 1 case has a terminated metric that close to its threshold.
    * - ``u_chan_est.correlation_q`` never reset
      - all, survived
      - 21
@@ -664,8 +705,8 @@ level draws from its own sources. The table gives the number at each level as
      - all, survived
      - 28
      - 30
-     - 31
-     - 31
+     - 30
+     - 30
      - Soft-value bank 1 is enabled for extra reads, which no output uses.
    * - ``u_pkt_rd.bbuf1_rd_en`` stuck at 1
      - control, survived
@@ -675,12 +716,19 @@ level draws from its own sources. The table gives the number at each level as
      - 93
      - Burst buffer 1 is then read every cycle, but its address still follows the reader that owns it and the wrapper's output register has a fixed two-cycle latency, so each reader gets its word in the cycle that its own read marks valid. Only power differs.
    * - ``u_chan_est.energy_valid`` never reset
-     - control, set aside by the command's rule without proof
+     - control, survived at the base, set aside by the command's rule without proof at the ECO levels
      - 103
      - 103
      - 103
      - 103
      - Its only readers, ``choose_valid`` and the energy sums, are cleared by the same reset with ``energy_lag`` and ``magnitude``, and the first edge after a reset is always a start that clears the energies. The ``estimator_reset`` case lands seven core resets with it high and passes on the mutant too.
+   * - ``u_chan_est.sym_valid`` stuck at 1 in ``u_bmu``'s clock request
+     - control, survived
+     - 109
+     - 109
+     - 110
+     - 110
+     - The bmu gate and the trunk gate then stay open, so only power differs.
 
 Pins
 ----
