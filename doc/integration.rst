@@ -9,11 +9,12 @@ ECO 1 and ECO 2 add logic, and ECO 3 changes metal only. The ports and their beh
 are specified in :doc:`interface`, and the floorplan with its derivations in
 :doc:`floorplan`.
 
-This is release 1.1. Its base is a new layout of the same frozen RTL and synthesized
-netlist, with 490 spare cells in 35 islands (see Spare cells in :doc:`floorplan`), and
-ECO 1 and ECO 2 were run again on it. Release 1.1 supersedes the 1.0 layout for every
-stepping, so the B1 masks now come from the ``eco2`` level below. Release 1.0 can still
-be built from its commit ``e459883``.
+This is release 1.2. It adds a trunk clock gate above the unit gates (see Clocks and
+resets), which lowers the block's idle and workload power, and lays out the base again on
+the frozen outline, with 518 spare cells in 37 islands (see Spare cells in :doc:`floorplan`).
+ECO 1, ECO 2 and ECO 3 were run again on it. Release 1.2 supersedes the 1.1 layout for
+every stepping: the B1 masks come from the ``eco2`` level below, and the B2 metal-only list
+is taken against that level. Release 1.1 can still be built from its commit ``e84a672``.
 
 Levels
 ------
@@ -28,7 +29,7 @@ Levels
    * - ``base``
      - the frozen RTL, with the spare cells
      - ``build/flow/final.*``
-     - the whole ``make signoff`` run of ``runs/signoff-05.rst``, commit ``e84a672``
+     - the whole ``make signoff`` run of ``runs/signoff-06.rst``, commit ``d6bedc8``
    * - ``eco1``
      - the base with the false-page guard
      - ``build/eco1/final.*``
@@ -43,8 +44,9 @@ Levels
      - ``build/eco3/final.*``
      - the same run
 
-That run rebuilt every level from a clean checkout and signed each off, and the release
-run of the sign-off command passed at each level on the same build. The mean
+That run rebuilt every level from a clean checkout and ran the sign-off command on each.
+Every check passed but the mutant check, which is open at every level (see What was not
+checked), so the block is not signed off, and the release runs were not run. The mean
 arrivals come from each level's sign-off run. The clock-tree figures come from the
 level's views, which read the same run's parasitics (``build/views/<level>/arrival.txt``),
 and at the slow corner equal those of ``make clock-tree-level``. The scan figures come
@@ -87,33 +89,33 @@ clock gates are left out, as sign-off counts it. The figures are the same in bot
      - ``clk_fe`` typical
      - ``clk_fe`` fast
    * - base
-     - 1.487
-     - 0.942
-     - 0.636
-     - 0.797
-     - 0.502
-     - 0.338
+     - 1.893
+     - 1.198
+     - 0.802
+     - 0.734
+     - 0.455
+     - 0.296
    * - eco1
-     - 1.495
-     - 0.948
-     - 0.639
-     - 0.801
-     - 0.503
-     - 0.339
+     - not finished
+     - not finished
+     - not finished
+     - not finished
+     - not finished
+     - not finished
    * - eco2
-     - 1.497
-     - 0.949
-     - 0.640
-     - 0.801
-     - 0.503
-     - 0.339
+     - not finished
+     - not finished
+     - not finished
+     - not finished
+     - not finished
+     - not finished
    * - eco3
-     - 1.497
-     - 0.949
-     - 0.640
-     - 0.801
-     - 0.503
-     - 0.339
+     - not finished
+     - not finished
+     - not finished
+     - not finished
+     - not finished
+     - not finished
 
 The tree of ``clk_core`` must stay within 2.7 ns of insertion delay and 0.6 ns of skew
 at the slow corner, so that the top can balance it with the DSP domain. Both are taken
@@ -244,25 +246,36 @@ your grid feeds every strap.
      - ``VDD`` drop
      - ``VSS`` drop
      - Worst, of 1.2 V
-     - Idle power, of full load
+     - Idle standard-cell power, slow
+     - Idle, of full load
    * - base
-     - 10.11 mW
-     - 0.236 mV
-     - 0.281 mV
-     - 0.023%
-     - 11.2%
+     - 9.41 mW
+     - 0.189 mV
+     - 0.193 mV
+     - 0.016%
+     - 0.314 mW
+     - 3.6%
    * - eco1
-     - 10.14 mW
-     - 0.239 mV
-     - 0.283 mV
-     - 0.024%
-     - 11.2%
+     - not finished
+     - not finished
+     - not finished
+     - not finished
+     - not finished
+     - not finished
    * - eco2
-     - 10.16 mW
-     - 0.24 mV
-     - 0.283 mV
-     - 0.024%
-     - 11.2%
+     - not finished
+     - not finished
+     - not finished
+     - not finished
+     - not finished
+     - not finished
+   * - eco3
+     - not finished
+     - not finished
+     - not finished
+     - not finished
+     - not finished
+     - not finished
 
 The block's share is therefore at most 0.283 mV, and the top level may take the rest,
 2.97% (35.7 mV), for its drop from the bumps to the block's straps. If your grid reaches fewer
@@ -620,7 +633,7 @@ What was not checked
   out the functional outputs in shift mode and the scan ports in functional mode, where
   ``scan_in`` ends at gates that ``scan_en`` holds closed.
 
-.. list-table:: Free sink slots on the gated leaves
+.. list-table:: Free sink slots on the register leaves
    :header-rows: 1
 
    * - Gate
@@ -630,19 +643,29 @@ What was not checked
      - eco3
    * - configuration registers (``u_cfg``)
      - 28
-     - 12
-     - 4
-     - 4
+     - not finished
+     - not finished
+     - not finished
    * - sequencer (``u_seq``)
-     - 15
-     - 15
-     - 13
-     - 13
+     - 12
+     - not finished
+     - not finished
+     - not finished
    * - result unit (``u_result``)
-     - 15
-     - 15
-     - 15
-     - 15
+     - 4
+     - not finished
+     - not finished
+     - not finished
+   * - burst buffer 0 capture (``u_bbuf0``)
+     - 12
+     - not finished
+     - not finished
+     - not finished
+   * - burst buffer 1 capture (``u_bbuf1``)
+     - 12
+     - not finished
+     - not finished
+     - not finished
 
 The mutants that survive are the same at every level but one, ``u_cfg.page_thr[7]``,
 which only ECO 1's draw holds. Their numbers differ, because each level draws from its

@@ -33,4 +33,4 @@ signoff-05,e84a672,signoff,0.395,0.000,0.061,0,0,633806,39481,"make signoff SIGN
 power-t1,c3b7f2d,route,0.534,0.000,0.061,0,0,631482,39663,"release 1.2 trial 1: trunk clock gate in the RTL, per-gate sink reserves; 2 min from synthesis to routing at 4 threads; sign-off power_mw 9.440 (typical, --only power), idle 0.317 mW and workload 8.693 mW at the slow corner with the router's extraction; insertion 2.310 ns, skew 0.309 ns; ECO 1 127 cells, +0.283 ns at global route, +0.124 ns in sign-off slack; ECO 2 147 cells, +0.314 ns (runs/power-02.rst)"
 power-t2,uncommitted,route,0.626,0.000,0.060,0,0,630618,39529,"release 1.2 trial 2: trial 1 with the free branch's single-load clock buffers rebuilt as sg13g2_buf_1; idle 0.277 mW and workload 8.653 mW at the slow corner with the router's extraction; insertion 2.299 ns, skew 0.319 ns; ECO 1 126 cells, +0.313 ns; ECO 2 147 cells, +0.210 ns at global route; not taken (runs/power-02.rst)"
 signoff-06a,7c2e165,signoff,0.534,0.000,0.061,0,5,631482,39663,"first make signoff SIGNOFF_ARGS=--record of release 1.2 from a clean checkout: the core was sized from the new netlist, so the die grew to 1,681.44 by 1,130.22 um, past the locked area goal, and the base's DRC found 5 NW.b1 markers between tie cells and the north macros' corners; stopped in the base's sign-off run after 48 minutes (runs/power-02.rst, trial 3)"
-signoff-06b,7f24bbf,signoff,0.898,0.000,0.039,0,0,631342,39563,"second make signoff SIGNOFF_ARGS=--record of release 1.2 on the frozen outline: base SIGNOFF OPEN (28 passed, open: mutants), 9.423 mW, idle 0.315 mW (3.6%); stopped by the base's clock-tree check, u_sbank2's macro clock 0.0003 ns after its capture register with the sign-off parasitics (insertion 2.115 ns, skew 0.326 ns); figures of the base in the columns"
+signoff-06b,7f24bbf,signoff,0.898,0.000,0.039,0,0,631342,39563,"second make signoff SIGNOFF_ARGS=--record of release 1.2 on the frozen outline: base SIGNOFF OPEN (28 passed, open: mutants), 9.423 mW, idle 0.315 mW (3.6%); stopped by the base's clock-tree check, u_sbank2's macro clock after its capture register by under 1 ps with the sign-off parasitics (insertion 2.115 ns, skew 0.326 ns); figures of the base in the columns"
