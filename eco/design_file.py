@@ -44,9 +44,22 @@ def main():
             design["flow"][key] = moved(design["flow"][key], args.copy)
 
     # Read the cases of the copy in every bench run
+    # The sign-off runs take a second copy of the bench whose default is the copy's cases, as
+    # seen from the repository root, so that each run keeps the name of its test alone, which
+    # the power run of the limits names. The copy's own bench stays as it is for its runs in
+    # the copy.
     cases = os.path.join(args.copy, "tests", "cases")
-    design["bench"]["plusargs"] = ["%s +cases=%s" % (entry, cases)
-                                   for entry in design["bench"]["plusargs"]]
+    bench = os.path.join(args.copy, "tb", "pchd_tb.sv")
+    with open(bench) as handle:
+        text = handle.read()
+    default = 'case_dir = "tests/cases";'
+    if text.count(default) != 1:
+        raise SystemExit("design_file: no single default case folder in %s" % bench)
+    signoff_bench = os.path.join(os.path.dirname(args.output), "signoff_tb", "pchd_tb.sv")
+    os.makedirs(os.path.dirname(signoff_bench), exist_ok=True)
+    with open(signoff_bench, "w") as handle:
+        handle.write(text.replace(default, 'case_dir = "%s";' % cases))
+    design["bench"]["files"] = [signoff_bench if path == bench else path for path in design["bench"]["files"]]
 
     with open(args.output, "w") as handle:
         json.dump(design, handle, indent=2)
