@@ -96,12 +96,12 @@ clock gates are left out, as sign-off counts it. The figures are the same in bot
      - 0.455
      - 0.296
    * - eco1
-     - not finished
-     - not finished
-     - not finished
-     - not finished
-     - not finished
-     - not finished
+     - 1.903
+     - 1.204
+     - 0.806
+     - 0.735
+     - 0.455
+     - 0.296
    * - eco2
      - not finished
      - not finished
@@ -256,12 +256,12 @@ your grid feeds every strap.
      - 0.314 mW
      - 3.6%
    * - eco1
-     - not finished
-     - not finished
-     - not finished
-     - not finished
-     - not finished
-     - not finished
+     - 9.44 mW
+     - 0.19 mV
+     - 0.199 mV
+     - 0.017%
+     - 0.316 mW
+     - 3.6%
    * - eco2
      - not finished
      - not finished
@@ -643,27 +643,27 @@ What was not checked
      - eco3
    * - configuration registers (``u_cfg``)
      - 28
-     - not finished
+     - 12
      - not finished
      - not finished
    * - sequencer (``u_seq``)
      - 12
-     - not finished
+     - 12
      - not finished
      - not finished
    * - result unit (``u_result``)
      - 4
-     - not finished
+     - 4
      - not finished
      - not finished
    * - burst buffer 0 capture (``u_bbuf0``)
      - 12
-     - not finished
+     - 8
      - not finished
      - not finished
    * - burst buffer 1 capture (``u_bbuf1``)
      - 12
-     - not finished
+     - 8
      - not finished
      - not finished
 

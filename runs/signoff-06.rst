@@ -12,8 +12,20 @@ proof, new-register check and scan shift, with ECO 3's mask comparison. The layo
 used 4 threads and the sign-off runs 8. No other run shared the machine after its first
 twenty minutes, when a continuous-integration run of the same commit finished.
 
-The run started at 23:11:57 on 2026-12-21 and was still going when this record was last written. It had
-finished Base, and the figures of the later levels read "not finished".
+The run started at 23:12 on 2026-12-21 and finished the base. ECO 1's sign-off run then
+gave ``SIGNOFF FAIL``: its power and IR checks stopped with an error, and goals failed for
+want of the power figure. The locked power run is named ``test=workload``, while the ECO
+levels passed their case folder to every bench run as a second plusarg, so no run of that
+name existed at an ECO level. ``make signoff`` stopped there, after 6,183 s.
+
+Commit ``7dcc54a`` changes only the ECO design file: the sign-off now reads a copy of each
+level's patched bench whose default case folder is the level's own, and the runs carry the
+test alone. The same build was then continued from that commit, with time stamps in its
+log: ECO 1's power, IR and goals in a sign-off run of their own
+(``build/signoff/eco1-power``), ECO 1's idle power, clock tree and views, then
+``make -o signoff-base signoff-eco2`` and ``make -o signoff-base signoff-eco3``. These
+rebuilt nothing that the base or ECO 1 had made, since every stage's inputs were unchanged,
+but no single ``make signoff`` ran all four levels. When this record was last written the continuation had finished Base, ECO 1, and the figures of the later levels read "not finished".
 
 Two earlier whole runs of release 1.2 were stopped. The first, of ``7c2e165``, sized the
 core from the new netlist, which grew the die past the locked area goal and gave five
@@ -31,8 +43,14 @@ Sign-off report lines
 
 
    SIGNOFF OPEN pchd-base (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL pchd-eco1 (not signed off): 26 passed; failed: power, ir, goals; open: mutants; not applicable: rebuilt, levels, faults, record
+   SIGNOFF FAIL pchd-eco1 (not signed off): 2 passed; failed: goals; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, faults, record
 
-At every finished level the only open item is the mutant check, which ``tb/pending`` lists
+The second ECO 1 line is the continuation's run of power, IR and goals alone
+(``build/signoff/eco1-power``). Power and IR passed, and its ``power_mw`` goal item passed at
+9.443 mW. Its other goal items failed only because that run measures no bench, area or
+cell-count figure, and the first ECO 1 run had passed every one of them. With that, the
+only open item at every finished level is the mutant check, which ``tb/pending`` lists
 with its figure and cause. The locked bench catches 24 of the 30 drawn mutants at the base,
 ECO 2 and ECO 3 and 23 at ECO 1, against a bar of 26. The survivors that the trunk gate
 brings, its enable without the sova unit's request and the bmu request stuck at 1, change
@@ -56,42 +74,42 @@ Project checks
      - ECO 3
    * - Scan shift, 8 chains; unused spare flops listed off the chains
      - 4645 flops, 74 spares listed, 0 mismatches
-     - not finished
+     - 4669 flops, 74 spares listed, 0 mismatches
      - not finished
      - not finished
    * - Four-state reset, no unknown control output (RTL and netlist)
      - pass, 825 samples
-     - not finished
+     - pass, 825 samples
      - not finished
      - not finished
    * - Utilization, final layout, spares included
      - 52.77%, 666 spare cells and ties
-     - not finished
+     - 52.93%, 666 spare cells and ties
      - not finished
      - not finished
    * - Insertion delay and skew, clk_core, slow, every sink (limits 2.7 and 0.6 ns)
      - 2.111, 0.329 ns
-     - not finished
+     - 2.116, 0.330 ns
      - not finished
      - not finished
    * - Free sink slots on register leaves, u_cfg / u_seq / u_result / u_bbuf0 / u_bbuf1 (reserves 24 / 3 / 4 / 4 / 4 at the base)
      - 28 / 12 / 4 / 12 / 12
-     - not finished
+     - 12 / 12 / 4 / 8 / 8
      - not finished
      - not finished
    * - Idle standard-cell power, slow corner, with parasitics, and share of full load (limits 0.60 mW and 15%)
      - 0.314 mW, 3.6%
-     - not finished
+     - 0.316 mW, 3.6%
      - not finished
      - not finished
    * - New or changed registers off a gate's leaf
      -
-     - not finished
+     - 0 of 24
      - not finished
      - not finished
    * - Liberty views of both modes against the flat block (limit 5 ps)
      - 1.5 ps at most
-     - not finished
+     - 1.5 ps at most
      - not finished
      - not finished
 
@@ -136,42 +154,42 @@ those of ``runs/power-01.rst``. Each group's total includes its leakage.
      - 2.6112
      - 2.6243
      - 2.0813
-     - not finished
+     - 2.0889
      - not finished
      - not finished
    * - registers
      - 4.6351
      - 4.6584
      - 4.6040
-     - not finished
+     - 4.6203
      - not finished
      - not finished
    * - logic
      - 2.2155
      - 2.2229
      - 2.2068
-     - not finished
+     - 2.2113
      - not finished
      - not finished
    * - macros
      - 0.6487
      - 0.6495
      - 0.5214
-     - not finished
+     - 0.5220
      - not finished
      - not finished
    * - leakage
      - 0.0085
      - 0.0086
      - 0.0085
-     - not finished
+     - 0.0086
      - not finished
      - not finished
    * - total
      - 10.1106
      - 10.1550
      - 9.4135
-     - not finished
+     - 9.4426
      - not finished
      - not finished
 
@@ -189,42 +207,42 @@ those of ``runs/power-01.rst``. Each group's total includes its leakage.
      - 2.3653
      - 2.3782
      - 1.9630
-     - not finished
+     - 1.9708
      - not finished
      - not finished
    * - registers
      - 4.6542
      - 4.6766
      - 4.6266
-     - not finished
+     - 4.6420
      - not finished
      - not finished
    * - logic
      - 2.1996
      - 2.2075
      - 2.1904
-     - not finished
+     - 2.1953
      - not finished
      - not finished
    * - macros
      - 0.6972
      - 0.6972
      - 0.5718
-     - not finished
+     - 0.5718
      - not finished
      - not finished
    * - leakage
      - 0.0388
      - 0.0390
      - 0.0388
-     - not finished
+     - 0.0390
      - not finished
      - not finished
    * - total
      - 9.9163
      - 9.9595
      - 9.3518
-     - not finished
+     - 9.3799
      - not finished
      - not finished
 
@@ -242,42 +260,42 @@ those of ``runs/power-01.rst``. Each group's total includes its leakage.
      - 0.8729
      - 0.8786
      - 0.1923
-     - not finished
+     - 0.1938
      - not finished
      - not finished
    * - registers
      - 0.1349
      - 0.1352
      - 0.1011
-     - not finished
+     - 0.1012
      - not finished
      - not finished
    * - logic
      - 0.0203
      - 0.0205
      - 0.0206
-     - not finished
+     - 0.0207
      - not finished
      - not finished
    * - macros
      - 0.0037
      - 0.0037
      - 0.0037
-     - not finished
+     - 0.0037
      - not finished
      - not finished
    * - leakage
      - 0.0371
      - 0.0374
      - 0.0372
-     - not finished
+     - 0.0374
      - not finished
      - not finished
    * - total
      - 1.0318
      - 1.0380
      - 0.3176
-     - not finished
+     - 0.3195
      - not finished
      - not finished
 
@@ -560,6 +578,126 @@ release 1.1, and hold by paths into the macros' inputs at the fast corner.
      - hold
      - 0.086
 
+**eco1, setup, func mode, slow_1p08V_125C**
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Check
+     - Slack (ns)
+   * - ``u_pkt_rd.reading$_DFFE_PP0P_/Q``
+     - ``u_pkt_rd.buf_free[1]$_DFF_PP0_/D``
+     - setup
+     - 0.095
+   * - ``u_pkt_rd.reading$_DFFE_PP0P_/Q``
+     - ``u_pkt_rd.reading$_DFFE_PP0P_/D``
+     - setup
+     - 0.125
+   * - ``u_pkt_rd.reading$_DFFE_PP0P_/Q``
+     - ``clockgate$_261/GATE``
+     - setup
+     - 0.161
+   * - ``u_pkt_rd.reading$_DFFE_PP0P_/Q``
+     - ``u_pkt_rd.offer_valid$_DFFE_PP0P_/D``
+     - setup
+     - 0.209
+   * - ``u_pkt_rd.reading$_DFFE_PP0P_/Q``
+     - ``u_pkt_rd.buf_free[0]$_DFF_PP0_/D``
+     - setup
+     - 0.292
+
+**eco1, setup, shift mode, slow_1p08V_125C**
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Check
+     - Slack (ns)
+   * - ``core_rst_n``
+     - ``u_sova.reliability[14][1][2]$_DFF_PP0_/RESET_B``
+     - recovery
+     - 1.066
+   * - ``core_rst_n``
+     - ``u_sova.reliability[14][1][5]$_DFF_PP0_/RESET_B``
+     - recovery
+     - 1.066
+   * - ``core_rst_n``
+     - ``u_sova.reliability[14][1][4]$_DFF_PP0_/RESET_B``
+     - recovery
+     - 1.066
+   * - ``core_rst_n``
+     - ``u_sova.reliability[14][0][3]$_DFF_PP0_/RESET_B``
+     - recovery
+     - 1.066
+   * - ``core_rst_n``
+     - ``u_sova.reliability[14][1][3]$_DFF_PP0_/RESET_B``
+     - recovery
+     - 1.066
+
+**eco1, hold, func mode, fast_1p32V_m40C**
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Check
+     - Slack (ns)
+   * - ``u_fe_if.word[0]$_DFFE_PP0P_/Q``
+     - ``u_bbuf1.u_mem/A_DIN[0]``
+     - hold
+     - 0.039
+   * - ``u_fe_if.word[1]$_DFFE_PP0P_/Q``
+     - ``u_bbuf1.u_mem/A_DIN[1]``
+     - hold
+     - 0.041
+   * - ``u_sova.soft_value[6]$_DFF_PP0_/Q``
+     - ``u_sbank1.u_mem/A_DIN[6]``
+     - hold
+     - 0.072
+   * - ``u_fe_if.word[3]$_DFFE_PP0P_/Q``
+     - ``u_bbuf1.u_mem/A_DIN[3]``
+     - hold
+     - 0.081
+   * - ``u_tb_fire.tbmem_wr_data[15]$_DFFE_PP0P_/Q``
+     - ``u_tbmem.u_mem/A_DIN[15]``
+     - hold
+     - 0.084
+
+**eco1, hold, shift mode, fast_1p32V_m40C**
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Check
+     - Slack (ns)
+   * - ``u_fe_if.word[0]$_DFFE_PP0P_/Q``
+     - ``u_bbuf1.u_mem/A_DIN[0]``
+     - hold
+     - 0.039
+   * - ``u_fe_if.word[1]$_DFFE_PP0P_/Q``
+     - ``u_bbuf1.u_mem/A_DIN[1]``
+     - hold
+     - 0.041
+   * - ``u_sova.soft_value[6]$_DFF_PP0_/Q``
+     - ``u_sbank1.u_mem/A_DIN[6]``
+     - hold
+     - 0.072
+   * - ``u_fe_if.word[3]$_DFFE_PP0P_/Q``
+     - ``u_bbuf1.u_mem/A_DIN[3]``
+     - hold
+     - 0.081
+   * - ``u_tb_fire.tbmem_wr_data[15]$_DFFE_PP0P_/Q``
+     - ``u_tbmem.u_mem/A_DIN[15]``
+     - hold
+     - 0.084
+
 
 Against release 1.1
 -------------------
@@ -578,127 +716,127 @@ Each cell gives release 1.1's figure, then release 1.2's, from the two whole run
      - ECO 3
    * - Workload power, typical (mW)
      - 10.111 / 9.413
-     - 10.142 / not finished
+     - 10.142 / 9.443
      - 10.155 / not finished
      - 10.155 / not finished
    * - Clock network power (mW)
      - 2.611 / 2.081
-     - 2.619 / not finished
+     - 2.619 / 2.089
      - 2.624 / not finished
      - 2.624 / not finished
    * - Register power (mW)
      - 4.635 / 4.604
-     - 4.653 / not finished
+     - 4.653 / 4.620
      - 4.658 / not finished
      - 4.658 / not finished
    * - Logic power (mW)
      - 2.215 / 2.207
-     - 2.220 / not finished
+     - 2.220 / 2.211
      - 2.223 / not finished
      - 2.223 / not finished
    * - Macro power (mW)
      - 0.649 / 0.521
-     - 0.650 / not finished
+     - 0.650 / 0.522
      - 0.650 / not finished
      - 0.650 / not finished
    * - Leakage (mW)
      - 0.0085 / 0.0085
-     - 0.0085 / not finished
+     - 0.0085 / 0.0086
      - 0.0086 / not finished
      - 0.0086 / not finished
    * - Setup slack, func, slow (ns)
      - 1.015 / 0.984
-     - 0.288 / not finished
+     - 0.288 / 0.095
      - 0.394 / not finished
      - 0.395 / not finished
    * - Hold slack, worst mode, fast (ns)
      - 0.060 / 0.043
-     - 0.061 / not finished
+     - 0.061 / 0.039
      - 0.061 / not finished
      - 0.061 / not finished
    * - Setup slack, shift, slow (ns)
      - 2.484 / 1.087
-     - 2.246 / not finished
+     - 2.246 / 1.066
      - 2.193 / not finished
      - 2.193 / not finished
    * - Port skew (ns)
      - 0.030 / 0.097
-     - 0.027 / not finished
+     - 0.027 / 0.102
      - 0.026 / not finished
      - 0.026 / not finished
    * - Mean clk_core arrival at registers, slow (ns)
      - 1.487 / 1.893
-     - 1.495 / not finished
+     - 1.495 / 1.903
      - 1.497 / not finished
      - 1.497 / not finished
    * - Mean clk_fe arrival at registers, slow (ns)
      - 0.797 / 0.734
-     - 0.801 / not finished
+     - 0.801 / 0.735
      - 0.801 / not finished
      - 0.801 / not finished
    * - Register clock skew, sign-off (ns)
      - 0.201 / 0.187
-     - 0.253 / not finished
+     - 0.253 / 0.186
      - 0.268 / not finished
      - 0.268 / not finished
    * - IR drop, worst rail (mV)
      - 0.281 / 0.193
-     - 0.283 / not finished
+     - 0.283 / 0.199
      - 0.283 / not finished
      - 0.283 / not finished
    * - Logic cells
      - 31950 / 32229
-     - 31970 / not finished
+     - 31970 / 32027
      - 32179 / not finished
      - 32150 / not finished
    * - Placed cells
      - 39240 / 39563
-     - 39367 / not finished
+     - 39367 / 39695
      - 39481 / not finished
      - 39481 / not finished
    * - Cell area (um2)
      - 629414 / 631119
-     - 631950 / not finished
+     - 631950 / 633942
      - 633806 / not finished
      - 633806 / not finished
    * - Wire length (um)
      - 2024101 / 2032941
-     - 2092783 / not finished
+     - 2092783 / 2095648
      - 2122523 / not finished
      - 2122203 / not finished
    * - Cells added
      -  / not finished
-     - 127 / not finished
+     - 127 / 132
      - 140 / not finished
      - 0 / not finished
    * - Cells removed
      -  / not finished
-     - 0 / not finished
+     - 0 / 0
      - 26 / not finished
      - 0 / not finished
    * - Mutants caught, all (%)
      - 86.7 / 80.0
-     - 86.7 / not finished
+     - 86.7 / 76.7
      - 86.7 / not finished
      - 86.7 / not finished
    * - Mutants caught, control (%)
      - 95.0 / 85.0
-     - 95.0 / not finished
+     - 95.0 / 90.0
      - 95.0 / not finished
      - 95.0 / not finished
    * - Insertion delay and skew, every sink (ns)
      - 1.709, 0.274 ns / 2.111, 0.329 ns
-     - 1.779, 0.335 ns / not finished
+     - 1.779, 0.335 ns / 2.116, 0.330 ns
      - 1.798, 0.351 ns / not finished
      - 1.798, 0.351 ns / not finished
    * - Idle standard-cell power, slow
      - 1.028 mW, 11.2% / 0.314 mW, 3.6%
-     - 1.032 mW, 11.2% / not finished
+     - 1.032 mW, 11.2% / 0.316 mW, 3.6%
      - 1.034 mW, 11.2% / not finished
      - 1.034 mW, 11.2% / not finished
    * - Utilization, final
      - 52.68% / 52.77%
-     - 52.82% / not finished
+     - 52.82% / 52.93%
      - 52.92% / not finished
      - 52.92% / not finished
 
