@@ -23,9 +23,18 @@ level's patched bench whose default case folder is the level's own, and the runs
 test alone. The same build was then continued from that commit, with time stamps in its
 log: ECO 1's power, IR and goals in a sign-off run of their own
 (``build/signoff/eco1-power``), ECO 1's idle power, clock tree and views, then
-``make -o signoff-base signoff-eco2`` and ``make -o signoff-base signoff-eco3``. These
-rebuilt nothing that the base or ECO 1 had made, since every stage's inputs were unchanged,
-but no single ``make signoff`` ran all four levels. When this record was last written the continuation had finished Base, ECO 1, and the figures of the later levels read "not finished".
+``make -o signoff-base signoff-eco2``, which rebuilt nothing that the base or ECO 1 had
+made, since every stage's inputs were unchanged. To end within the session, ECO 3 was built
+and checked beside ECO 2's sign-off run by the same targets that ``make signoff`` calls
+(``eco3``, ``eco3-equiv``, ``eco3-registers`` and its bad input, ``eco3-masks``,
+``masks-bad``, ``eco3-bench``, scan shift, four-state reset and utilization), and signed off
+in two runs: one without coverage, mutants, gate simulation, the RTL check, DRC and LVS
+(``build/signoff/eco3-light``), and one of those six (``build/signoff/eco3-heavy``). Its
+idle power, clock tree and views take the first run's parasitics. No single ``make
+signoff`` therefore ran all four levels. A machine stop ended the continuation during ECO
+2's sign-off run and ECO 3's second run: the base, ECO 1 and ECO 3's first run had
+finished, and ECO 2's figures and ECO 3's six checks of the second run read "not
+finished".
 
 Two earlier whole runs of release 1.2 were stopped. The first, of ``7c2e165``, sized the
 core from the new netlist, which grew the die past the locked area goal and gave five
@@ -45,6 +54,7 @@ Sign-off report lines
    SIGNOFF OPEN pchd-base (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF FAIL pchd-eco1 (not signed off): 26 passed; failed: power, ir, goals; open: mutants; not applicable: rebuilt, levels, faults, record
    SIGNOFF FAIL pchd-eco1 (not signed off): 2 passed; failed: goals; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, faults, record
+   SIGNOFF PARTIAL pchd-eco3 (not signed off): 24 passed; not run: coverage, mutants, gatesim, rtl, drc, lvs, rebuilt, levels, faults, record
 
 The second ECO 1 line is the continuation's run of power, IR and goals alone
 (``build/signoff/eco1-power``). Power and IR passed, and its ``power_mw`` goal item passed at
@@ -106,7 +116,7 @@ Project checks
      -
      - 0 of 24
      - not finished
-     - not finished
+     - 0 of 1
    * - Liberty views of both modes against the flat block (limit 5 ps)
      - 1.5 ps at most
      - 1.5 ps at most
@@ -718,102 +728,102 @@ Each cell gives release 1.1's figure, then release 1.2's, from the two whole run
      - 10.111 / 9.413
      - 10.142 / 9.443
      - 10.155 / not finished
-     - 10.155 / not finished
+     - 10.155 / 9.453
    * - Clock network power (mW)
      - 2.611 / 2.081
      - 2.619 / 2.089
      - 2.624 / not finished
-     - 2.624 / not finished
+     - 2.624 / 2.092
    * - Register power (mW)
      - 4.635 / 4.604
      - 4.653 / 4.620
      - 4.658 / not finished
-     - 4.658 / not finished
+     - 4.658 / 4.626
    * - Logic power (mW)
      - 2.215 / 2.207
      - 2.220 / 2.211
      - 2.223 / not finished
-     - 2.223 / not finished
+     - 2.223 / 2.213
    * - Macro power (mW)
      - 0.649 / 0.521
      - 0.650 / 0.522
      - 0.650 / not finished
-     - 0.650 / not finished
+     - 0.650 / 0.522
    * - Leakage (mW)
      - 0.0085 / 0.0085
      - 0.0085 / 0.0086
      - 0.0086 / not finished
-     - 0.0086 / not finished
+     - 0.0086 / 0.0086
    * - Setup slack, func, slow (ns)
      - 1.015 / 0.984
      - 0.288 / 0.095
      - 0.394 / not finished
-     - 0.395 / not finished
+     - 0.395 / 0.144
    * - Hold slack, worst mode, fast (ns)
      - 0.060 / 0.043
      - 0.061 / 0.039
      - 0.061 / not finished
-     - 0.061 / not finished
+     - 0.061 / 0.039
    * - Setup slack, shift, slow (ns)
      - 2.484 / 1.087
      - 2.246 / 1.066
      - 2.193 / not finished
-     - 2.193 / not finished
+     - 2.193 / 1.015
    * - Port skew (ns)
      - 0.030 / 0.097
      - 0.027 / 0.102
      - 0.026 / not finished
-     - 0.026 / not finished
+     - 0.026 / 0.103
    * - Mean clk_core arrival at registers, slow (ns)
      - 1.487 / 1.893
      - 1.495 / 1.903
      - 1.497 / not finished
-     - 1.497 / not finished
+     - 1.497 / 1.905
    * - Mean clk_fe arrival at registers, slow (ns)
      - 0.797 / 0.734
      - 0.801 / 0.735
      - 0.801 / not finished
-     - 0.801 / not finished
+     - 0.801 / 0.735
    * - Register clock skew, sign-off (ns)
      - 0.201 / 0.187
      - 0.253 / 0.186
      - 0.268 / not finished
-     - 0.268 / not finished
+     - 0.268 / 0.186
    * - IR drop, worst rail (mV)
      - 0.281 / 0.193
      - 0.283 / 0.199
      - 0.283 / not finished
-     - 0.283 / not finished
+     - 0.283 / 0.200
    * - Logic cells
      - 31950 / 32229
      - 31970 / 32027
      - 32179 / not finished
-     - 32150 / not finished
+     - 32150 / 32109
    * - Placed cells
      - 39240 / 39563
      - 39367 / 39695
      - 39481 / not finished
-     - 39481 / not finished
+     - 39481 / 39809
    * - Cell area (um2)
      - 629414 / 631119
      - 631950 / 633942
      - 633806 / not finished
-     - 633806 / not finished
+     - 633806 / 635680
    * - Wire length (um)
      - 2024101 / 2032941
      - 2092783 / 2095648
      - 2122523 / not finished
-     - 2122203 / not finished
+     - 2122203 / 2122489
    * - Cells added
      -  / not finished
      - 127 / 132
      - 140 / not finished
-     - 0 / not finished
+     - 0 / 0
    * - Cells removed
      -  / not finished
      - 0 / 0
      - 26 / not finished
-     - 0 / not finished
+     - 0 / 0
    * - Mutants caught, all (%)
      - 86.7 / 80.0
      - 86.7 / 76.7
