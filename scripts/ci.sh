@@ -40,5 +40,13 @@ step flow make flow
 step equiv make equiv EQ_NETLIST=build/flow/place.v
 step early signoff run signoff/pchd.toml --early build/flow/place.def -j 8 --out build/signoff/ci-early
 
+# Lay out the ECO levels, each on the routed database before it, and check each early on its
+# routed layout, where the scan chains are stitched
+step eco-layout make eco3
+for level in eco1 eco2 eco3; do
+  step "early-$level" signoff run signoff/pchd.toml -D variant=$level --early "build/$level/final.def" -j 8 \
+    --out "build/signoff/ci-early-$level"
+done
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
