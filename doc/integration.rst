@@ -29,7 +29,7 @@ Levels
    * - ``base``
      - the frozen RTL, with the spare cells
      - ``build/flow/final.*``
-     - the whole ``make signoff`` run of ``runs/signoff-06.rst``, commit ``d6bedc8``
+     - the whole ``make signoff`` run of ``runs/signoff-06.rst``, commit ``7174750``
    * - ``eco1``
      - the base with the false-page guard
      - ``build/eco1/final.*``
@@ -46,7 +46,8 @@ Levels
 
 That run rebuilt every level from a clean checkout and ran the sign-off command on each.
 Every check passed but the mutant check, which is open at every level (see What was not
-checked), so the block is not signed off, and the release runs were not run. The mean
+checked), so the block is not signed off, and ``runs/signoff-06.rst`` records the release
+runs, which take no pending item. The mean
 arrivals come from each level's sign-off run. The clock-tree figures come from the
 level's views, which read the same run's parasitics (``build/views/<level>/arrival.txt``),
 and at the slow corner equal those of ``make clock-tree-level``. The scan figures come
@@ -103,19 +104,19 @@ clock gates are left out, as sign-off counts it. The figures are the same in bot
      - 0.455
      - 0.296
    * - eco2
-     - not finished
-     - not finished
-     - not finished
-     - not finished
-     - not finished
-     - not finished
+     - 1.905
+     - 1.206
+     - 0.807
+     - 0.735
+     - 0.455
+     - 0.296
    * - eco3
-     - not finished
-     - not finished
-     - not finished
-     - not finished
-     - not finished
-     - not finished
+     - 1.905
+     - 1.206
+     - 0.807
+     - 0.735
+     - 0.455
+     - 0.296
 
 The tree of ``clk_core`` must stay within 2.7 ns of insertion delay and 0.6 ns of skew
 at the slow corner, so that the top can balance it with the DSP domain. Both are taken
@@ -133,36 +134,35 @@ derate. Insertion delay is the latest arrival, and skew is the latest less the e
      - Skew, fast
    * - base
      - 4,516
-     - 1.709
-     - 0.274
-     - 0.747
-     - 0.123
+     - 2.111
+     - 0.329
+     - 0.885
+     - 0.111
    * - eco1
      - 4,540
-     - 1.779
-     - 0.335
-     - 0.778
-     - 0.150
+     - 2.116
+     - 0.330
+     - 0.914
+     - 0.138
    * - eco2
      - 4,551
-     - 1.798
-     - 0.351
-     - 0.785
-     - 0.156
+     - 2.116
+     - 0.329
+     - 0.915
+     - 0.138
    * - eco3
      - 4,551
-     - 1.798
-     - 0.351
-     - 0.785
-     - 0.156
+     - 2.116
+     - 0.329
+     - 0.915
+     - 0.138
 
-ECO 1 and ECO 2 added their registers to existing leaves without touching the tree, so
-the skew grew with them, and at ``eco2`` it keeps 0.249 ns of margin. ECO 3 added no sink,
-so its tree is ECO 2's. The latest sink at every level is a configuration register
-(``tsc[2]`` in the base, ``page_thr[8]`` at ECO 1 and ``erase_thr[5]`` at ECO 2), and the
-earliest a macro clock pin (``u_bbuf1.u_mem/B_CLK``, and ``u_tbmem.u_mem/A_CLK`` at ECO 2).
-Note that ``make clock_tree`` on the base reads the flow's own extraction and
-gave 1.624 and 0.277 ns.
+ECO 1 and ECO 2 added their registers to existing leaves without touching the tree, so the
+skew moved with them, and at ``eco2`` it keeps 0.271 ns of margin at the slow corner. ECO
+3 added no sink, so its tree is ECO 2's. The latest sink is
+``u_chan_est.correlation_i[4][7]`` at every level; the earliest is ``u_bbuf1.u_mem/B_CLK``
+at every level. Note that ``make clock_tree`` on the base reads the flow's own extraction
+and gave 2.038 and 0.354 ns.
 
 Port budgets
 ------------
@@ -212,13 +212,12 @@ constraints (``constraints/pchd_func.sdc``, ``constraints/pchd_shift.sdc``) set 
 figures, and ``signoff/pchd.limits.toml`` holds the specification's limits for them.
 
 The ``rf_ctrl`` registers need no cap on their own clock arrival, although the RF
-scheduler sits across the die. Their 3.6 ns is counted from the same mean arrival as
-every other budget, and the sign-off clocks check holds each register on a port path
-within 0.5 ns of that mean on ``clk_core`` (1.154 ns on ``clk_fe``). The block's own
-timing covers that distance, so the top sees only the mean. The farthest port register
-stood 0.030 ns from the mean in the base, 0.027 ns at ``eco1`` and 0.026 ns at ``eco2``
-and ``eco3``,
-over both modes and every corner.
+scheduler sits across the die. Their 3.6 ns is counted from the same mean arrival as every
+other budget, and the sign-off clocks check holds each register on a port path within 0.5
+ns of that mean on ``clk_core`` (1.154 ns on ``clk_fe``). The block's own timing covers
+that distance, so the top sees only the mean. The farthest port register stood 0.097 ns
+from the mean in the base, 0.102 ns at ``eco1``, 0.104 ns at ``eco2`` and 0.103 ns at
+``eco3``, over both modes and every corner.
 
 A decode attempt ends within 1,200 ``clk_core`` cycles of the last sample of the burst
 that started it, while ``blk_ready`` is high. The bench measured at most 950 cycles in
@@ -257,29 +256,29 @@ your grid feeds every strap.
      - 3.6%
    * - eco1
      - 9.44 mW
-     - 0.19 mV
+     - 0.190 mV
      - 0.199 mV
      - 0.017%
      - 0.316 mW
      - 3.6%
    * - eco2
-     - not finished
-     - not finished
-     - not finished
-     - not finished
-     - not finished
-     - not finished
+     - 9.45 mW
+     - 0.190 mV
+     - 0.200 mV
+     - 0.017%
+     - 0.316 mW
+     - 3.6%
    * - eco3
-     - not finished
-     - not finished
-     - not finished
-     - not finished
-     - not finished
-     - not finished
+     - 9.45 mW
+     - 0.190 mV
+     - 0.200 mV
+     - 0.017%
+     - 0.316 mW
+     - 3.6%
 
-The block's share is therefore at most 0.283 mV, and the top level may take the rest,
-2.97% (35.7 mV), for its drop from the bumps to the block's straps. If your grid reaches fewer
-straps than all 33 of a rail, the block's drop will be higher than given here.
+The block's share is therefore at most 0.200 mV, and the top level may take the rest,
+2.98% (35.8 mV), for its drop from the bumps to the block's straps. If your grid reaches
+fewer straps than all 33 of a rail, the block's drop will be higher than given here.
 
 Scan and memory test
 --------------------
@@ -300,23 +299,28 @@ first flop by an AND gate with ``scan_en``.
      - base
      - eco1
      - eco2
+     - eco3
    * - 0
      - ``clk_core``
      - 645
-     - 649
-     - 651
+     - 665
+     - 673
+     - 673
    * - 1
      - ``clk_core``
      - 644
      - 644
-     - 648
+     - 644
+     - 644
    * - 2
      - ``clk_core``
      - 644
-     - 660
-     - 665
+     - 644
+     - 644
+     - 644
    * - 3
      - ``clk_core``
+     - 644
      - 644
      - 644
      - 644
@@ -324,9 +328,11 @@ first flop by an AND gate with ``scan_en``.
      - ``clk_core``
      - 644
      - 644
-     - 644
+     - 647
+     - 647
    * - 5
      - ``clk_core``
+     - 644
      - 644
      - 644
      - 644
@@ -335,8 +341,10 @@ first flop by an AND gate with ``scan_en``.
      - 644
      - 648
      - 648
+     - 648
    * - 7
      - ``clk_fe``
+     - 62
      - 62
      - 62
      - 62
@@ -345,8 +353,9 @@ first flop by an AND gate with ``scan_en``.
      - 4,571
      - 4,595
      - 4,606
+     - 4,606
 
-Every register is on a chain except the 70 spare flops, whose clock, data and scan data
+Every register is on a chain except the 74 spare flops, whose clock, data and scan data
 are tied low until an ECO uses them. A shift through every chain showed no mismatch at
 every level. ECO 1 and ECO 2 inserted their registers into the chains, so take the order
 from the level's own netlist. ECO 3 left the chains as they are at ``eco2``. No scan
@@ -360,9 +369,9 @@ Stepping
 --------
 
 The four levels have the same pins, sides, layers and positions, since every ECO, ECO 3
-included, kept the pins, the pin order and the outline frozen. The pin table below is
-the same when it is written from each level's DEF. The budgets are the same too, and the
-mean arrival of ``clk_core`` moves by at most 10 ps. What differs is logic behind the
+included, kept the pins, the pin order and the outline frozen. The pin table below is the
+same when it is written from each level's DEF. The budgets are the same too, and the mean
+arrival of ``clk_core`` moves by at most 12 ps. What differs is logic behind the
 configuration registers and the result record.
 
 .. list-table:: Configuration registers
@@ -486,32 +495,32 @@ layers, Metal1, Via1, TopVia1 and TopMetal1 are the same.
      - Polygons of the difference
    * - Metal2
      - 10/0
-     - 8.513
-     - 7
+     - 15.661
+     - 5
    * - Via2
      - 29/0
-     - 0.433
-     - 12
+     - 0.253
+     - 7
    * - Metal3
      - 30/0
-     - 45.621
-     - 11
+     - 26.538
+     - 5
    * - Via3
      - 49/0
-     - 0.361
-     - 10
+     - 0.180
+     - 5
    * - Metal4
      - 50/0
-     - 69.478
-     - 5
+     - 94.198
+     - 10
    * - Via4
      - 66/0
-     - 0.072
-     - 2
+     - 0.433
+     - 12
    * - Metal5
      - 67/0
-     - 10.618
-     - 1
+     - 64.576
+     - 6
 
 Each level's patched :doc:`interface` is written into ``build/eco1/src/doc``,
 ``build/eco2/src/doc`` or ``build/eco3/src/doc`` by ``make eco1-src``, ``make eco2-src``
@@ -550,13 +559,14 @@ checked as those of the other levels.
        those parasitics
 
 The standalone constraints need no helper script. Each input delay there is the budget
-plus the mean arrival of that corner, and each output delay the budget less it, as
-their comments say. The arrivals are measured on the sign-off run's parasitics and are
-within 1.1 ps of the figures in Clocks and resets for ``clk_core``. For ``clk_fe`` they
-are up to 5.8 ps lower (0.795 against 0.801 ns at the slow corner of ``eco1``), since the views measure the
-same registers on the routed database with their own reading of the constraints. The
-check in OpenSTA instead of the router's timer gives the view up to 30 ps less hold slack
-on ``smp_valid`` than the flat block (``runs/views-01.rst``), which is on the safe side.
+plus the mean arrival of that corner, and each output delay the budget less it, as their
+comments say. The arrivals are measured on the sign-off run's parasitics and are within
+1.3 ps of the figures in Clocks and resets for ``clk_core``. For ``clk_fe`` they are up to
+5.8 ps lower (0.729 against 0.735 ns at the slow corner of ``eco1``), since the views
+measure the same registers on the routed database with their own reading of the
+constraints. The check in OpenSTA instead of the router's timer gives the view up to 30 ps
+less hold slack on ``smp_valid`` than the flat block (``runs/views-01.rst``), which is on
+the safe side.
 
 The shift views time the block as the shift constraints do, with ``scan_en`` and
 ``test_mode`` held at 1. Use them only where the top holds both pins at 1 by case
@@ -568,19 +578,19 @@ same session with no latency at the register clock pins, in the functional views
 Before this, the slow shift view of the release 1.0 base gave ``core_rst_n`` 1.383 ns and
 ``fe_rst_n`` 0.656 ns more slack than the flat block.
 
-``make views-check`` compares each Liberty view with the flat routed block at its
-corner, with the same standalone constraints and the sign-off run's parasitics, on the
-ports below and on the setup, hold and clock-to-output of every port of the west, east,
-radio and reset interfaces in functional mode. That is 152 checks a corner in functional
-mode and 110 in shift mode, with a limit of 5 ps. At every corner and in both modes of all
-four levels no difference exceeded 1.3 ps (the clock-to-output of
-``scan_out[4]`` in shift mode at the slow corner of the base). The functional ports stayed
-within 1.1 ps, the scan ports within 1.3 ps and the reset ports within 0.2 ps. At every
-level a copy of the slow functional view with 20 ps added to ``blk_ready`` failed on it,
-and a copy of the slow shift view with 20 ps added to ``scan_in[7]``, ``scan_out[0]`` and
-``core_rst_n`` failed on each of the three. The functional outputs are not compared in
-shift mode. The view leaves out their maximum delays, which on the release 1.0 base gave
-them up to 1.57 ns less slack than the flat block. That figure was not measured again.
+``make views-check`` compares each Liberty view with the flat routed block at its corner,
+with the same standalone constraints and the sign-off run's parasitics, on the ports below
+and on the setup, hold and clock-to-output of every port of the west, east, radio and
+reset interfaces in functional mode. That is 152 checks a corner in functional mode and
+110 in shift mode, with a limit of 5 ps. At every corner and in both modes of all four
+levels no difference exceeded 1.5 ps (the early output of ``blk_data[15]`` in functional
+mode at the slow corner of the base). The functional ports stayed within 1.5 ps, the scan
+ports within 1.4 ps and the reset ports within 0.2 ps. At every level a copy of the slow
+functional view with 20 ps added to ``blk_ready`` failed on it, and a copy of the slow
+shift view with 20 ps added to ``scan_in[7]``, ``scan_out[0]`` and ``core_rst_n`` failed
+on each of the three. The functional outputs are not compared in shift mode. The view
+leaves out their maximum delays, which on the release 1.0 base gave them up to 1.57 ns
+less slack than the flat block. That figure was not measured again.
 
 .. list-table::
    :header-rows: 1
@@ -616,15 +626,17 @@ What was not checked
 * The IR drop is static, at the workload's average power. No dynamic drop was analysed.
 * Only functional and shift modes are timed. A capture cycle with ``test_mode`` at 1 has
   no constraints of its own.
-* The bench catches 24 of 30 mutants at the base, ECO 2 and ECO 3 and 23 of 30 at ECO 1,
-  against a bar of 26, so the mutant check is open at every level (``tb/pending``). In
-  control logic it catches 17 of 20 at the base and 18 of 20 at the ECO levels. The
-  survivors, listed below, change no port in any case, and the bench may not be edited.
-  Two of them come with the trunk gate: its enable without the sova unit's request, which
-  by reading of the RTL the sequencer's request covers, and the bmu request stuck at 1,
-  which keeps the trunk open and costs only power.
-* Hold margin at the fast corner is small, 0.060 ns in the base and 0.061 ns with the ECOs,
-  and flat timing of the top with this block has not been run.
+* The bench catches 24 of 30 mutants at the base, 23 of 30 at ECO 1, 24 of 30 at ECO 2 and
+  24 of 30 at ECO 3, against a bar of 85%, so the mutant check is open at every level
+  (``tb/pending``). In control logic it catches 17 of 20 at the base, 18 of 20 at ECO 1,
+  18 of 20 at ECO 2 and 18 of 20 at ECO 3. The survivors, listed below, change no port in
+  any case, and the bench may not be edited. Two of them come with the trunk gate: its
+  enable without the sova unit's request, which by reading of the RTL the sequencer's
+  request covers, and the bmu request stuck at 1, which keeps the trunk open and costs
+  only power.
+* Hold margin at the fast corner is small, 0.043 ns in the base, 0.039 ns at ECO 1, 0.039
+  ns at ECO 2 and 0.039 ns at ECO 3, and flat timing of the top with this block has not
+  been run.
 * Idle power (see Power) leaves the SRAMs out, and is taken at the slow corner with the
   sign-off run's parasitics.
 * After ECO 2 the gated leaves keep few free sink slots (table below), so a further ECO
@@ -644,28 +656,28 @@ What was not checked
    * - configuration registers (``u_cfg``)
      - 28
      - 12
-     - not finished
-     - not finished
+     - 4
+     - 4
    * - sequencer (``u_seq``)
      - 12
      - 12
-     - not finished
-     - not finished
+     - 10
+     - 10
    * - result unit (``u_result``)
      - 4
      - 4
-     - not finished
-     - not finished
+     - 4
+     - 4
    * - burst buffer 0 capture (``u_bbuf0``)
      - 12
      - 8
-     - not finished
-     - not finished
+     - 8
+     - 8
    * - burst buffer 1 capture (``u_bbuf1``)
      - 12
      - 8
-     - not finished
-     - not finished
+     - 8
+     - 8
 
 The mutants that survive are the same at every level but one, ``u_cfg.page_thr[7]``,
 which only ECO 1's draw holds. Their numbers differ, because each level draws from its
@@ -761,105 +773,107 @@ the pin's centre in y from the die's south edge. The budgets are those of Port b
 where an unclocked port is bounded by a maximum delay with no hold check. The table was
 written by ``tclsh scripts/pin_table.tcl build/flow/final.def
 constraints/pchd_func.sdc constraints/pchd_shift.sdc`` and gives the same rows for the
-``eco1``, ``eco2`` and ``eco3`` layouts.
+``eco1``, ``eco2`` and ``eco3`` layouts. The pins are not where release 1.1 had them: the
+1.2 base was laid out again, and the pin placer put both edges' pins in a new order
+between y = 287.70 and 839.58 um, so take the positions from this table.
 
 .. csv-table::
    :header: Edge, Pin, Direction, Layer, "Position (um)", Clock, Operation, Scan shift
    :widths: 6, 14, 8, 7, 8, 9, 22, 18
 
-   west, ``fe_rst_n``, input, Metal3, 286.86, , "unclocked, at most 7.299 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[33]``, input, Metal3, 287.70, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[32]``, input, Metal3, 288.54, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[28]``, input, Metal3, 289.38, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[3]``, input, Metal3, 290.22, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[9]``, input, Metal3, 291.06, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[24]``, input, Metal3, 291.90, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[31]``, input, Metal3, 292.74, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_ready``, output, Metal3, 293.58, clk_fe, "output 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[29]``, input, Metal3, 294.42, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_valid``, input, Metal3, 295.26, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[15]``, input, Metal3, 296.10, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[23]``, input, Metal3, 296.94, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[18]``, input, Metal3, 297.78, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[11]``, input, Metal3, 298.62, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[13]``, input, Metal3, 299.46, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[6]``, input, Metal3, 300.30, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[14]``, input, Metal3, 301.14, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[27]``, input, Metal3, 301.98, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[0]``, input, Metal3, 302.82, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[1]``, input, Metal3, 303.66, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[8]``, input, Metal3, 304.50, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[12]``, input, Metal3, 305.34, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[5]``, input, Metal3, 306.18, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[4]``, input, Metal3, 307.02, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[2]``, input, Metal3, 307.86, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[25]``, input, Metal3, 308.70, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[10]``, input, Metal3, 309.54, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[30]``, input, Metal3, 310.38, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[16]``, input, Metal3, 311.22, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[17]``, input, Metal3, 312.06, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[22]``, input, Metal3, 312.90, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[20]``, input, Metal3, 313.74, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[19]``, input, Metal3, 314.58, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[26]``, input, Metal3, 315.42, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[7]``, input, Metal3, 316.26, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[21]``, input, Metal3, 317.10, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``clk_fe``, input, Metal3, 317.94, , "clock, 38.461 ns", "clock, 50 ns"
-   west, ``scan_out[7]``, output, Metal3, 554.82, clk_fe, "unclocked, at most 7.299 ns", "output 10 ns"
-   west, ``scan_in[7]``, input, Metal3, 838.74, clk_fe, "unclocked, at most 7.299 ns", "input 10 ns"
-   east, ``core_rst_n``, input, Metal3, 286.86, , "unclocked, at most 7.299 ns", "unclocked, at most 7.299 ns"
-   east, ``test_mode``, input, Metal3, 287.70, , "held at 0", "held at 1"
-   east, ``scan_in[0]``, input, Metal3, 288.54, clk_core, "unclocked, at most 7.299 ns", "input 10 ns"
-   east, ``scan_in[1]``, input, Metal3, 289.38, clk_core, "unclocked, at most 7.299 ns", "input 10 ns"
-   east, ``scan_in[2]``, input, Metal3, 290.22, clk_core, "unclocked, at most 7.299 ns", "input 10 ns"
-   east, ``blk_data[22]``, output, Metal3, 349.02, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[21]``, output, Metal3, 350.70, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[20]``, output, Metal3, 352.38, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``rf_ctrl[3]``, output, Metal3, 354.06, clk_core, "output 3.6 ns", "unclocked, at most 7.299 ns"
-   east, ``rf_ctrl[2]``, output, Metal3, 355.74, clk_core, "output 3.6 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[23]``, output, Metal3, 359.94, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[25]``, output, Metal3, 360.78, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[26]``, output, Metal3, 362.46, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[24]``, output, Metal3, 369.18, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[27]``, output, Metal3, 373.38, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``rf_ctrl[0]``, output, Metal3, 375.06, clk_core, "output 3.6 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[19]``, output, Metal3, 380.94, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``rf_ctrl[1]``, output, Metal3, 381.78, clk_core, "output 3.6 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[18]``, output, Metal3, 383.46, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[28]``, output, Metal3, 392.70, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[29]``, output, Metal3, 396.90, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_ready``, input, Metal3, 398.58, clk_core, "input 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_valid``, output, Metal3, 399.42, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``clk_core``, input, Metal3, 401.94, , "clock, 7.299 ns", "clock, 50 ns"
-   east, ``blk_data[30]``, output, Metal3, 407.82, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[31]``, output, Metal3, 409.50, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[17]``, output, Metal3, 416.22, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[16]``, output, Metal3, 418.74, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[15]``, output, Metal3, 430.50, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[14]``, output, Metal3, 431.34, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[13]``, output, Metal3, 438.90, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[12]``, output, Metal3, 441.42, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[0]``, output, Metal3, 449.82, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[1]``, output, Metal3, 453.18, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[2]``, output, Metal3, 458.22, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[3]``, output, Metal3, 463.26, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[4]``, output, Metal3, 466.62, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[5]``, output, Metal3, 469.14, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[11]``, output, Metal3, 472.50, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[10]``, output, Metal3, 476.70, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[6]``, output, Metal3, 481.74, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[9]``, output, Metal3, 485.10, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[7]``, output, Metal3, 486.78, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[8]``, output, Metal3, 487.62, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``scan_out[6]``, output, Metal3, 527.94, clk_core, "unclocked, at most 7.299 ns", "output 10 ns"
-   east, ``scan_en``, input, Metal3, 532.14, , "held at 0", "held at 1"
-   east, ``scan_out[3]``, output, Metal3, 534.66, clk_core, "unclocked, at most 7.299 ns", "output 10 ns"
-   east, ``scan_out[2]``, output, Metal3, 541.38, clk_core, "unclocked, at most 7.299 ns", "output 10 ns"
-   east, ``scan_out[5]``, output, Metal3, 551.46, clk_core, "unclocked, at most 7.299 ns", "output 10 ns"
-   east, ``scan_out[1]``, output, Metal3, 554.82, clk_core, "unclocked, at most 7.299 ns", "output 10 ns"
-   east, ``scan_out[0]``, output, Metal3, 559.02, clk_core, "unclocked, at most 7.299 ns", "output 10 ns"
-   east, ``scan_out[4]``, output, Metal3, 562.38, clk_core, "unclocked, at most 7.299 ns", "output 10 ns"
-   east, ``scan_in[3]``, input, Metal3, 835.38, clk_core, "unclocked, at most 7.299 ns", "input 10 ns"
-   east, ``scan_in[4]``, input, Metal3, 836.22, clk_core, "unclocked, at most 7.299 ns", "input 10 ns"
-   east, ``scan_in[5]``, input, Metal3, 837.06, clk_core, "unclocked, at most 7.299 ns", "input 10 ns"
-   east, ``scan_in[6]``, input, Metal3, 838.74, clk_core, "unclocked, at most 7.299 ns", "input 10 ns"
+   west, ``scan_in[7]``, input, Metal3, 287.70, clk_fe, "unclocked, at most 7.299 ns", "input 10 ns"
+   west, ``scan_out[7]``, output, Metal3, 590.10, clk_fe, "unclocked, at most 7.299 ns", "output 10 ns"
+   west, ``clk_fe``, input, Metal3, 808.50, , "clock, 38.461 ns", "clock, 50 ns"
+   west, ``smp_data[4]``, input, Metal3, 809.34, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[8]``, input, Metal3, 810.18, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[17]``, input, Metal3, 811.02, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[12]``, input, Metal3, 811.86, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[18]``, input, Metal3, 812.70, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[13]``, input, Metal3, 813.54, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[6]``, input, Metal3, 814.38, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[24]``, input, Metal3, 815.22, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[25]``, input, Metal3, 816.06, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[20]``, input, Metal3, 816.90, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[15]``, input, Metal3, 817.74, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[27]``, input, Metal3, 818.58, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[14]``, input, Metal3, 819.42, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[22]``, input, Metal3, 820.26, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[7]``, input, Metal3, 821.10, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[3]``, input, Metal3, 821.94, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[26]``, input, Metal3, 822.78, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[11]``, input, Metal3, 823.62, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[21]``, input, Metal3, 824.46, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[9]``, input, Metal3, 825.30, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[23]``, input, Metal3, 826.14, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[29]``, input, Metal3, 826.98, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[30]``, input, Metal3, 827.82, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[0]``, input, Metal3, 828.66, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_valid``, input, Metal3, 829.50, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[32]``, input, Metal3, 830.34, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[5]``, input, Metal3, 831.18, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[31]``, input, Metal3, 832.02, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[16]``, input, Metal3, 832.86, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[1]``, input, Metal3, 833.70, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[2]``, input, Metal3, 834.54, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``fe_rst_n``, input, Metal3, 835.38, , "unclocked, at most 7.299 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_ready``, output, Metal3, 836.22, clk_fe, "output 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[19]``, input, Metal3, 837.06, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[28]``, input, Metal3, 837.90, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[33]``, input, Metal3, 838.74, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, ``smp_data[10]``, input, Metal3, 839.58, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   east, ``scan_in[0]``, input, Metal3, 287.70, clk_core, "unclocked, at most 7.299 ns", "input 10 ns"
+   east, ``scan_in[1]``, input, Metal3, 288.54, clk_core, "unclocked, at most 7.299 ns", "input 10 ns"
+   east, ``scan_in[2]``, input, Metal3, 289.38, clk_core, "unclocked, at most 7.299 ns", "input 10 ns"
+   east, ``scan_in[3]``, input, Metal3, 290.22, clk_core, "unclocked, at most 7.299 ns", "input 10 ns"
+   east, ``scan_in[4]``, input, Metal3, 291.06, clk_core, "unclocked, at most 7.299 ns", "input 10 ns"
+   east, ``scan_in[5]``, input, Metal3, 291.90, clk_core, "unclocked, at most 7.299 ns", "input 10 ns"
+   east, ``scan_in[6]``, input, Metal3, 292.74, clk_core, "unclocked, at most 7.299 ns", "input 10 ns"
+   east, ``scan_out[0]``, output, Metal3, 542.22, clk_core, "unclocked, at most 7.299 ns", "output 10 ns"
+   east, ``scan_out[1]``, output, Metal3, 543.06, clk_core, "unclocked, at most 7.299 ns", "output 10 ns"
+   east, ``scan_out[6]``, output, Metal3, 544.74, clk_core, "unclocked, at most 7.299 ns", "output 10 ns"
+   east, ``scan_out[4]``, output, Metal3, 569.94, clk_core, "unclocked, at most 7.299 ns", "output 10 ns"
+   east, ``scan_out[3]``, output, Metal3, 576.66, clk_core, "unclocked, at most 7.299 ns", "output 10 ns"
+   east, ``scan_out[2]``, output, Metal3, 577.50, clk_core, "unclocked, at most 7.299 ns", "output 10 ns"
+   east, ``scan_out[5]``, output, Metal3, 585.90, clk_core, "unclocked, at most 7.299 ns", "output 10 ns"
+   east, ``scan_en``, input, Metal3, 733.74, , "held at 0", "held at 1"
+   east, ``blk_data[5]``, output, Metal3, 803.46, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[6]``, output, Metal3, 804.30, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[4]``, output, Metal3, 805.14, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[7]``, output, Metal3, 805.98, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``rf_ctrl[1]``, output, Metal3, 809.34, clk_core, "output 3.6 ns", "unclocked, at most 7.299 ns"
+   east, ``rf_ctrl[3]``, output, Metal3, 810.18, clk_core, "output 3.6 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[8]``, output, Metal3, 811.02, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[2]``, output, Metal3, 811.86, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``rf_ctrl[0]``, output, Metal3, 812.70, clk_core, "output 3.6 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[3]``, output, Metal3, 813.54, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``rf_ctrl[2]``, output, Metal3, 814.38, clk_core, "output 3.6 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[9]``, output, Metal3, 815.22, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[24]``, output, Metal3, 816.06, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``clk_core``, input, Metal3, 816.90, , "clock, 7.299 ns", "clock, 50 ns"
+   east, ``blk_data[26]``, output, Metal3, 817.74, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[27]``, output, Metal3, 818.58, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``test_mode``, input, Metal3, 819.42, , "held at 0", "held at 1"
+   east, ``blk_valid``, output, Metal3, 820.26, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_ready``, input, Metal3, 821.10, clk_core, "input 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[10]``, output, Metal3, 821.94, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[1]``, output, Metal3, 822.78, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[11]``, output, Metal3, 823.62, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[0]``, output, Metal3, 824.46, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[25]``, output, Metal3, 825.30, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``core_rst_n``, input, Metal3, 826.14, , "unclocked, at most 7.299 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[16]``, output, Metal3, 826.98, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[17]``, output, Metal3, 827.82, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[30]``, output, Metal3, 828.66, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[15]``, output, Metal3, 829.50, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[28]``, output, Metal3, 830.34, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[29]``, output, Metal3, 831.18, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[14]``, output, Metal3, 832.02, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[31]``, output, Metal3, 832.86, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[12]``, output, Metal3, 833.70, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[13]``, output, Metal3, 834.54, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[23]``, output, Metal3, 835.38, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[22]``, output, Metal3, 836.22, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[21]``, output, Metal3, 837.06, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[20]``, output, Metal3, 837.90, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[19]``, output, Metal3, 838.74, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, ``blk_data[18]``, output, Metal3, 839.58, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
