@@ -1173,7 +1173,9 @@ had finished gave:
 
 .. code-block:: text
 
-   none yet
+   SIGNOFF FAIL pchd-eco1 (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+   SIGNOFF FAIL pchd-eco2 (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+   SIGNOFF FAIL pchd-eco3 (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
 
 Not checked
 -----------
