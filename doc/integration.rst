@@ -46,8 +46,8 @@ Levels
 
 That run rebuilt every level from a clean checkout and ran the sign-off command on each.
 Every check passed but the mutant check, which is open at every level (see What was not
-checked), so the block is not signed off, and ``runs/signoff-06.rst`` records the release
-runs, which take no pending item. The mean
+checked), so the block is not signed off, and the release runs, which take no pending item,
+gave ``SIGNOFF FAIL`` at every level on that check alone (``runs/signoff-06.rst``). The mean
 arrivals come from each level's sign-off run. The clock-tree figures come from the
 level's views, which read the same run's parasitics (``build/views/<level>/arrival.txt``),
 and at the slow corner equal those of ``make clock-tree-level``. The scan figures come

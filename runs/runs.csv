@@ -37,3 +37,4 @@ signoff-06b,7f24bbf,signoff,0.898,0.000,0.039,0,0,631342,39563,"second make sign
 signoff-06c,d6bedc8,signoff,0.984,0.000,0.043,0,0,631119,39563,"third make signoff SIGNOFF_ARGS=--record of release 1.2 from a clean checkout: base SIGNOFF OPEN (28 passed, open: mutants), 9.413 mW, idle 0.314 mW (3.6%); ECO 1 SIGNOFF FAIL, its power and IR checks stopped because the ECO bench runs carried their case folder as a second plusarg and no run was named test=workload; continued from 7dcc54a until a machine stop during ECO 2's sign-off run; figures of the base in the columns"
 signoff-06d,7174750,signoff,0.984,0.000,0.043,0,0,631119,39563,"fourth make signoff SIGNOFF_ARGS=--record of release 1.2 from a clean checkout: base SIGNOFF OPEN with the figures of signoff-06; ECO 1's sign-off run killed by the kernel for want of memory with a release run of the base beside it (each sign-off run held about 18 GB); that release run gave SIGNOFF FAIL, 29 passed, failed: mutants; figures of the base in the columns"
 signoff-06,7174750,signoff,0.144,0.000,0.039,0,0,635680,39809,"make signoff SIGNOFF_ARGS=--record of release 1.2 from a clean checkout, 7661 s: SIGNOFF OPEN at base (+0.984), ECO 1 (+0.095), ECO 2 (+0.144) and ECO 3 (+0.144), open: mutants at each (tb/pending); power 9.413/9.443/9.453/9.453 mW; idle 0.314/0.316/0.316/0.316 mW (3.6%); skew over every sink 0.329/0.330/0.329/0.329 ns; ECO 3 0 cells added or moved, 7 metal and via masks changed; figures of ECO 3 in the columns"
+release-03,7174750,release,0.144,0.000,0.039,0,0,635680,39809,"signoff run --release on each level of the signoff-06 build, one at a time at 8 threads after it: SIGNOFF FAIL at pchd-base (29 passed), pchd-eco1, pchd-eco2 and pchd-eco3 (30 passed each), failed: mutants alone, which a release does not take from tb/pending; figures of ECO 3 in the columns"

@@ -1167,15 +1167,18 @@ Release runs
 ------------
 
 ``signoff run signoff/pchd.toml --release`` (with ``-D variant=eco1``, ``eco2`` and ``eco3``)
-is being run on each level of this run's build folder, one at a time at 8 threads, after the
-whole run, and had not finished every level when this record was written. The levels that
-had finished gave:
+was run on each level of this run's build folder, one at a time at 8 threads, after the
+whole run:
 
 .. code-block:: text
 
+   SIGNOFF FAIL pchd-base (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF FAIL pchd-eco1 (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
    SIGNOFF FAIL pchd-eco2 (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
    SIGNOFF FAIL pchd-eco3 (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+
+A release takes no pending item, so the mutant check fails there, and every other check
+passed, the record check among them. Release 1.2 is therefore not released.
 
 Not checked
 -----------
