@@ -41,7 +41,7 @@ LAYOUT = $(PNR_CMD) -threads $(THREADS) -exit
 .PHONY: floorplan scan pdn global_place spares place report pictures flow check clean cts route gds layout clock_tree layout_picture
 
 floorplan: $(NETLIST)
-	$(call stage,floorplan,$(NETLIST) $(RTL_FILES) flow/floorplan.tcl $(FLOW_SHARED),$(LAYOUT) flow/floorplan.tcl)
+	$(call stage,floorplan,$(NETLIST) $(RTL_FILES) flow/floorplan.tcl flow/pin_plan.tcl $(FLOW_SHARED),$(LAYOUT) flow/floorplan.tcl)
 
 scan: floorplan
 	$(call stage,scan,$(FLOW_DIR)/floorplan.odb flow/scan.tcl $(FLOW_SHARED),$(LAYOUT) flow/scan.tcl)
@@ -295,6 +295,7 @@ signoff-base: flow layout spare-map
 	$(MAKE) bench trunk-enable-bad
 	$(MAKE) scan-shift xprop utilization CHECK_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) utilization-level LEVEL=base
+	$(MAKE) pin-check pins-bad PIN_LEVELS=base PIN_FIGURES=build/checks/pin_check_base.txt
 	$(MAKE) checks-bad CHECK_NETLIST=$(FLOW_DIR)/final.v
 	signoff run signoff/pchd.toml -j 8 $(SIGNOFF_ARGS)
 	$(MAKE) idle-power CHECK_NETLIST=$(FLOW_DIR)/final.v POWER_SPEF=build/signoff/pchd-base/$(POWER_PARASITICS)
@@ -309,6 +310,7 @@ signoff-eco1 signoff-eco2 signoff-eco3: signoff-eco%: signoff-base
 	python3 scripts/scan_shift.py build/eco$*/final.v --figures build/checks/scan_shift_eco$*.txt
 	$(MAKE) xprop CHECK_NETLIST=build/eco$*/final.v XPROP_FIGURES=build/checks/xprop_eco$*.txt
 	$(MAKE) utilization-level LEVEL=eco$*
+	$(MAKE) pin-check PIN_LEVELS=eco$* PIN_FIGURES=build/checks/pin_check_eco$*.txt
 	signoff run signoff/pchd.toml -D variant=eco$* -j 8 --out build/signoff/eco$* $(SIGNOFF_ARGS)
 	$(MAKE) idle-power CHECK_NETLIST=build/eco$*/final.v POWER_SPEF=build/signoff/eco$*/$(POWER_PARASITICS) \
 	  POWER_FIGURES=build/checks/idle_power_eco$*.txt POWER_SOURCE=build/eco$*/src
@@ -329,6 +331,56 @@ clock-tree-level:
 	  $(PNR_CMD) -threads $(THREADS) -exit scripts/clock_tree.tcl > build/checks/clock_tree_$(LEVEL).log 2>&1 \
 	  || { grep -E "^(FAIL|Clock tree)" build/checks/clock_tree_$(LEVEL).log; exit 1; }
 	@grep -E "^(insertion|skew|u_|Clock tree)" build/checks/clock_tree_$(LEVEL).log
+
+# Check every level's pins against the released pin plan, and the floorplan's plan against it
+# PIN_LEVELS names the levels to check, by default each one whose routed DEF is in the build.
+PIN_PLAN = doc/pin_plan.csv
+PIN_DERIVED = $(FLOW_DIR)/pin_plan.csv
+PIN_LAYOUT_base = $(FLOW_DIR)/final.def
+PIN_LAYOUT_eco1 = $(ECO1_DIR)/final.def
+PIN_LAYOUT_eco2 = $(ECO2_DIR)/final.def
+PIN_LAYOUT_eco3 = $(ECO3_DIR)/final.def
+PIN_LEVELS ?= $(foreach level,base eco1 eco2 eco3,$(if $(wildcard $(PIN_LAYOUT_$(level))),$(level)))
+PIN_FIGURES ?= build/checks/pin_check.txt
+
+pin-check:
+	@test -n "$(PIN_LEVELS)" || { echo "pin-check: no level has a routed DEF in the build"; exit 1; }
+	@for level in $(PIN_LEVELS); do \
+	  case $$level in base|eco1|eco2|eco3) ;; *) echo "pin-check: $$level is not base, eco1, eco2 or eco3"; exit 1 ;; esac; \
+	done
+	python3 scripts/check_pins.py --plan $(PIN_PLAN) --derived $(PIN_DERIVED) --figures $(PIN_FIGURES) \
+	  $(foreach level,$(PIN_LEVELS),$(PIN_LAYOUT_$(level)))
+
+# Show that the pin check fails on a moved, a removed and an added pin of the base
+# Each broken copy must fail with exactly one fault, the one named here. The moved pin goes one
+# Metal3 track (0.42 um) north, so that only its centre leaves the plan.
+PIN_BAD_DIR = build/checks/pins_bad
+
+# Make one broken copy and check it
+# $(1) is the case, $(2) the arguments of move_one_pin.py after the files, $(3) the expected fault.
+define pin_bad_case
+	python3 scripts/move_one_pin.py $(PIN_LAYOUT_base) $(PIN_BAD_DIR)/$(1).def $(2)
+	@python3 scripts/check_pins.py --plan $(PIN_PLAN) --figures $(PIN_BAD_DIR)/$(1).txt $(PIN_BAD_DIR)/$(1).def \
+	  > $(PIN_BAD_DIR)/$(1).log 2>&1; \
+	status=$$?; grep "^FAIL" $(PIN_BAD_DIR)/$(1).log; \
+	if [ $$status -ne 1 ] || [ "$$(grep -c '^FAIL' $(PIN_BAD_DIR)/$(1).log)" -ne 1 ] \
+	  || ! grep -qF ": $(3)" $(PIN_BAD_DIR)/$(1).log; then \
+	  echo "pins-bad: the $(1) copy did not fail on '$(3)' alone (status $$status)"; exit 1; \
+	fi
+endef
+
+pins-bad:
+	@mkdir -p $(PIN_BAD_DIR)
+	$(call pin_bad_case,moved,'smp_data[0]' 0 0.42,smp_data[0] centre)
+	$(call pin_bad_case,removed,blk_valid --remove,blk_valid is in the plan but missing from the layout)
+	$(call pin_bad_case,added,test_mode 0 0.42 --copy-as test_mode_spare,test_mode_spare is a signal pin that the plan does not list)
+	@rm -f $(PIN_BAD_DIR)/*.def
+
+# Copy the floorplan's plan over the released one, only for a change of the block's interface
+pin-table: floorplan
+	cp $(FLOW_DIR)/pin_plan.csv $(PIN_PLAN)
+
+.PHONY: pin-check pins-bad pin-table
 
 # Report a level's utilization on its final layout
 utilization-level:

@@ -169,14 +169,6 @@ foreach wrapper $north_macros {
 set band_height [expr {$band_uy - $band_ly}]
 puts [format "Central band y %.1f to %.1f um" $band_ly $band_uy]
 
-# Place the pins on the west and east edges
-set pin_margin [expr {$band_height / 8}]
-set_io_pin_constraint -pin_names [port_names $west_pins] \
-  -region left:[expr {$band_ly + $pin_margin}]-[expr {$band_uy - $pin_margin}]
-set_io_pin_constraint -pin_names [port_names $east_pins] \
-  -region right:[expr {$band_ly + $pin_margin}]-[expr {$band_uy - $pin_margin}]
-place_pins -hor_layers $pin_layer -ver_layers Metal2
-
 # Work out the average cell density outside macros and keep-outs
 set blocked_area $macro_area
 foreach blockage [$block getBlockages] {
@@ -288,6 +280,9 @@ foreach {name boxes insts} $plan {
 if {[llength $crowded] > 0} {
   error "regions over the density rule: $crowded"
 }
+
+# Place every port by the pin plan
+source [file join [file dirname [info script]] pin_plan.tcl]
 
 # Keep each wrapper's cells in front of its macro's pins
 foreach wrapper $wrappers {

@@ -50,7 +50,13 @@ set macro_clock_lead 0.03
 set capture_register_pattern {rd_data}
 
 # Pins
+# The plan in flow/pin_plan.tcl puts a pin on every fourth Metal3 track and leaves two free
+# slots between groups, as the floorplan document derives.
 set pin_layer Metal3
+set pin_pitch 1.68
+set pin_group_gap 5.04
+set pin_length 0.72
+set pin_width 0.2
 set west_pins {smp_data* smp_valid smp_ready clk_fe fe_rst_n scan_in[7] scan_out[7]}
 set east_pins {blk_data* blk_valid blk_ready rf_ctrl* clk_core core_rst_n scan_en test_mode
   scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]

@@ -24,36 +24,80 @@ foreach inst [$block getInsts] {
 }
 puts "Scan flops: [llength $core_flops] on $core_clock_port, [llength $fe_flops] on $fe_clock_port"
 
-# Order a band of flops out along its lower half and back along its upper half
-proc serpentine {flops from_east} {
+# Find the centre of a port's pin
+proc pin_point {name} {
+  global block dbu
+  set box [[$block findBTerm $name] getBBox]
+  return [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+}
+
+# Find the flop of a list nearest a point
+proc nearest_flop {flops point {skip_sync 0}} {
+  global sync_first_stage_regexp
+  lassign $point px py
+  set best -1
+  set best_distance 0.0
+  for {set index 0} {$index < [llength $flops]} {incr index} {
+    lassign [lindex $flops $index] inst x y
+    if {$skip_sync && [regexp $sync_first_stage_regexp [$inst getName]]} {
+      continue
+    }
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  if {$best < 0} {
+    error "scan chain holds only synchronizer first stages"
+  }
+  return $best
+}
+
+# Order a band from its scan input to its scan output
+# The flop nearest the scan input comes first and the flop nearest the scan output last, and
+# the last is never a synchronizer's first stage. The rest run away from the ports along the
+# half of the band that holds the first flop, and back along the other half.
+proc chain_order {flops in_port out_port} {
+  set first_index [nearest_flop $flops [pin_point $in_port]]
+  set first [lindex $flops $first_index]
+  set flops [lreplace $flops $first_index $first_index]
+  set last_index [nearest_flop $flops [pin_point $out_port] 1]
+  set last [lindex $flops $last_index]
+  set flops [lreplace $flops $last_index $last_index]
   set by_y [lsort -real -index 2 $flops]
   set half [expr {[llength $by_y] / 2}]
   set lower [lrange $by_y 0 [expr {$half - 1}]]
   set upper [lrange $by_y $half end]
-  if {$from_east} {
-    return [concat [lsort -real -decreasing -index 1 $lower] [lsort -real -increasing -index 1 $upper]]
+  if {[llength $upper] > 0 && [lindex $first 2] >= [lindex $upper 0 2]} {
+    lassign [list $upper $lower] lower upper
   }
-  return [concat [lsort -real -increasing -index 1 $lower] [lsort -real -decreasing -index 1 $upper]]
+  if {[lindex [pin_point $in_port] 0] > [lindex $first 1]} {
+    set away -decreasing
+    set back -increasing
+  } else {
+    set away -increasing
+    set back -decreasing
+  }
+  return [concat [list $first] [lsort -real $away -index 1 $lower] \
+    [lsort -real $back -index 1 $upper] [list $last]]
 }
 
-# Keep a synchronizer's first stage off the chain's end
-proc move_sync_from_end {order} {
-  global sync_first_stage_regexp
-  set last [expr {[llength $order] - 1}]
-  for {set index $last} {$index >= 0} {incr index -1} {
-    if {![regexp $sync_first_stage_regexp [[lindex $order $index 0] getName]]} {
-      break
+# Measure a chain's links from its ports and between its flops
+proc chain_links {order in_port out_port} {
+  set points [concat [list [pin_point $in_port]] [lmap entry $order {lrange $entry 1 2}] \
+    [list [pin_point $out_port]]]
+  set longest 0.0
+  for {set index 1} {$index < [llength $points]} {incr index} {
+    lassign [lindex $points [expr {$index - 1}]] x0 y0
+    lassign [lindex $points $index] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$index == 1} {
+      set in_link $length
     }
+    set longest [expr {max($longest, $length)}]
   }
-  if {$index < 0} {
-    error "scan chain holds only synchronizer first stages"
-  }
-  if {$index != $last} {
-    set entry [lindex $order $index]
-    set order [lreplace $order $index $index]
-    lappend order $entry
-  }
-  return $order
+  return [list $in_link $length $longest]
 }
 
 # Find or make the net of a port
@@ -119,11 +163,14 @@ proc stitch_chain {chain order} {
       odb::dbNet_destroy $tied_net
     }
   }
-  puts [format "Scan chain %d: %d flops, %s to %s" $chain [llength $order] \
-    [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]
+  lassign [chain_links $order "scan_in\[$chain\]" "scan_out\[$chain\]"] in_link out_link longest
+  puts [format "Scan chain %d: %d flops, %s to %s, links %.1f um from scan_in, %.1f um to scan_out, %.1f um at most" \
+    $chain [llength $order] [[lindex $order 0 0] getName] [[lindex $order end 0] getName] \
+    $in_link $out_link $longest]
 }
 
 # Split the clk_core flops into horizontal bands of equal length
+# Chain 0 takes the southmost band, as its ports are the southmost of the east group.
 set chain_count [llength $core_chains]
 set by_y [lsort -real -index 2 $core_flops]
 set total [llength $by_y]
@@ -132,11 +179,12 @@ for {set index 0} {$index < $chain_count} {incr index} {
   set length [expr {$total / $chain_count + ($index < $total % $chain_count ? 1 : 0)}]
   set band [lrange $by_y $start [expr {$start + $length - 1}]]
   set start [expr {$start + $length}]
-  stitch_chain [lindex $core_chains $index] [move_sync_from_end [serpentine $band 1]]
+  set chain [lindex $core_chains $index]
+  stitch_chain $chain [chain_order $band "scan_in\[$chain\]" "scan_out\[$chain\]"]
 }
 
-# Put the clk_fe flops on their own chain from the west edge
-stitch_chain $fe_chain [move_sync_from_end [serpentine $fe_flops 0]]
+# Put the clk_fe flops on their own chain
+stitch_chain $fe_chain [chain_order $fe_flops "scan_in\[$fe_chain\]" "scan_out\[$fe_chain\]"]
 
 # Join the new gates to the supplies
 global_connect
