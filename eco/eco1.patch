@@ -164,7 +164,7 @@
      attempts = attempt_tuples(chip)
      record_tags = [record[0] >> 24 for record in chip.records]
      problems = []
-@@ -295,6 +310,17 @@ def case_config(depth):
+@@ -295,6 +310,24 @@ def case_config(depth):
      stimulus.config([(0x01, 2)])
      stimulus.block(0x73, second, (1, 2, 3))
  
@@ -175,6 +175,13 @@
 +    # The same block again, so that the guard is also seen in the other bank half
 +    stimulus.block(0x7A, Block(5712, tsc=2, channel="c", sigma=NOISY_PASS_1))
 +
++    # The same block after a packet with a TSC write behind the threshold
++    # The configuration clock runs for every word taken and every word written, so the
++    # threshold is followed by two edges here and by one after a packet of its own. Both
++    # counts must leave it as written.
++    stimulus.config([(0x02, 27), (0x01, 2)])
++    stimulus.block(0x7D, Block(5712, tsc=2, channel="c", sigma=NOISY_PASS_1))
++
 +    # Final attempt at a new tag with a metric over the threshold
 +    stimulus.config([(0x00, 0)])
 +    stimulus.block(0x77, Block(5726, tsc=2, channel="c", sigma=NOISY_PASS_1), (0, 1, 2))
@@ -182,21 +189,22 @@
      # Bits above the register widths
      stimulus.config([(0x01, 0xFFF3), (0x00, 0xFFFE), (0x03, 0x01AB), (0xFF, 0x0001)])
      stimulus.block(0x74, Block(5500, tsc=3, sigma=QUIET))
-@@ -304,9 +330,12 @@ def case_config(depth):
+@@ -304,9 +337,13 @@ def case_config(depth):
                  (0x71, 0x3, 1),
                  (0x72, 0xF, 1),
                  (0x73, 0x3, 1),
 +                (0x76, 0x3, 0), (0x76, 0x7, 0), (0x76, 0xF, 1),
 +                (0x7A, 0x3, 0), (0x7A, 0x7, 0), (0x7A, 0xF, 1),
++                (0x7D, 0x3, 0), (0x7D, 0x7, 0), (0x7D, 0xF, 1),
 +                (0x77, 0x7, 1),
                  (0x74, 0xF, 1),
                  (0x75, 0x3, 1)]
 -    return stimulus, expected, [0x70, 0x71, 0x72, 0x73, 0x74, 0x75]
-+    return stimulus, expected, [0x70, 0x71, 0x72, 0x73, 0x76, 0x7A, 0x77, 0x74, 0x75]
++    return stimulus, expected, [0x70, 0x71, 0x72, 0x73, 0x76, 0x7A, 0x7D, 0x77, 0x74, 0x75]
  
  
  def case_malformed(depth):
-@@ -427,10 +456,23 @@ def case_fe_reset(depth):
+@@ -427,10 +464,23 @@ def case_fe_reset(depth):
      stimulus.burst(0xB2, 0, block.bursts[0])
      stimulus.mark(157, RESET_GAP, 2)
      stimulus.block(0xB2, block, (1, 2, 3))
@@ -506,19 +514,22 @@
  A word is held on ``smp_data`` with ``smp_valid`` high until the block takes it.
  
  What the bench compares
-@@ -144,6 +150,11 @@ tag.
+@@ -144,6 +150,14 @@ tag.
         ``TSC`` in one packet (0x71), early decoding switched off for block 0x72 and
         on again between its bursts, a training sequence change between the bursts of
         block 0x73, and writes with bits above the register widths (0x74 and 0x75).
 +       ``PAGE_THR`` is set to 27, which equals the metric of every attempt of block
 +       0x76, so its early attempts fail and it passes after position 3. Block 0x7A
-+       repeats it in the other bank half. Block 0x77,
++       repeats it in the other bank half. Block 0x7D repeats it after a packet in
++       which a ``TSC`` write follows the ``PAGE_THR`` write, so the threshold register
++       is clocked twice after its load, where the packet before block 0x76 clocks it
++       once. Block 0x77,
 +       with early decoding off, ends at block 0x74 and its final attempt passes with
 +       a metric of 46, over the threshold.
     * - ``malformed``
       - A stray word and a burst that ends early (block 0x80), a burst without its last
         mark and a header inside an open burst (0x81), two configuration packets whose
-@@ -159,7 +170,11 @@ tag.
+@@ -159,7 +173,11 @@ tag.
     * - ``fe_reset``
       - A clk_fe reset inside a burst of block 0xB0, which keeps its failed attempt and
         then passes with position 2 missing. A second reset inside a configuration

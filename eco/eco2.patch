@@ -134,7 +134,7 @@
  }
  
  # Noise on channel "c" at which many blocks pass after position 1 with a metric above zero
-@@ -326,6 +327,28 @@ def case_config(depth):
+@@ -333,6 +334,28 @@ def case_config(depth):
      stimulus.block(0x74, Block(5500, tsc=3, sigma=QUIET))
      stimulus.config([(0x00, 0x0001)])
      stimulus.block(0x75, Block(5600, tsc=3, channel="b", sigma=QUIET))
@@ -163,19 +163,20 @@
      expected = [(0x70, 0x3, 1),
                  (0x71, 0x3, 1),
                  (0x72, 0xF, 1),
-@@ -333,9 +356,12 @@ def case_config(depth):
-                 (0x76, 0x3, 0), (0x76, 0x7, 0), (0x76, 0xF, 1),
+@@ -341,9 +364,13 @@ def case_config(depth):
                  (0x7A, 0x3, 0), (0x7A, 0x7, 0), (0x7A, 0xF, 1),
+                 (0x7D, 0x3, 0), (0x7D, 0x7, 0), (0x7D, 0xF, 1),
                  (0x77, 0x7, 1),
 -                (0x74, 0xF, 1),
 -                (0x75, 0x3, 1)]
--    return stimulus, expected, [0x70, 0x71, 0x72, 0x73, 0x76, 0x7A, 0x77, 0x74, 0x75]
+-    return stimulus, expected, [0x70, 0x71, 0x72, 0x73, 0x76, 0x7A, 0x7D, 0x77, 0x74, 0x75]
 +                (0x74, 0x0, 0),
 +                (0x75, 0x0, 0),
 +                (0x78, 0x5, 1),
 +                (0x7B, 0x3, 1),
 +                (0x79, 0x3, 0), (0x79, 0x7, 0), (0x79, 0x7, 1)]
-+    return stimulus, expected, [0x70, 0x71, 0x72, 0x73, 0x76, 0x7A, 0x77, 0x74, 0x75, 0x78, 0x7B, 0x79]
++    return stimulus, expected, [0x70, 0x71, 0x72, 0x73, 0x76, 0x7A, 0x7D, 0x77, 0x74, 0x75, 0x78, 0x7B,
++                                0x79]
  
  
  def case_malformed(depth):
@@ -404,9 +405,9 @@
  endmodule
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -154,7 +154,16 @@ tag.
-        0x76, so its early attempts fail and it passes after position 3. Block 0x7A
-        repeats it in the other bank half. Block 0x77,
+@@ -157,7 +157,16 @@ tag.
+        is clocked twice after its load, where the packet before block 0x76 clocks it
+        once. Block 0x77,
         with early decoding off, ends at block 0x74 and its final attempt passes with
 -       a metric of 46, over the threshold.
 +       a metric of 46, over the threshold. ``ERASE_THR`` of 0xAB is over every peak of

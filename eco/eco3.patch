@@ -39,9 +39,9 @@
     A block closes when an attempt passes or when its attempt after position 3 ends.
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -318,6 +318,9 @@ def case_config(depth):
-     # The same block again, so that the guard is also seen in the other bank half
-     stimulus.block(0x7A, Block(5712, tsc=2, channel="c", sigma=NOISY_PASS_1))
+@@ -325,6 +325,9 @@ def case_config(depth):
+     stimulus.config([(0x02, 27), (0x01, 2)])
+     stimulus.block(0x7D, Block(5712, tsc=2, channel="c", sigma=NOISY_PASS_1))
  
 +    # Its first two bursts alone, so that the record of the guarded Fire pass is sent
 +    stimulus.block(0x7C, Block(5712, tsc=2, channel="c", sigma=NOISY_PASS_1), (0, 1))
@@ -49,10 +49,10 @@
      # Final attempt at a new tag with a metric over the threshold
      stimulus.config([(0x00, 0)])
      stimulus.block(0x77, Block(5726, tsc=2, channel="c", sigma=NOISY_PASS_1), (0, 1, 2))
-@@ -355,13 +358,15 @@ def case_config(depth):
-                 (0x73, 0x3, 1),
+@@ -363,14 +366,15 @@ def case_config(depth):
                  (0x76, 0x3, 0), (0x76, 0x7, 0), (0x76, 0xF, 1),
                  (0x7A, 0x3, 0), (0x7A, 0x7, 0), (0x7A, 0xF, 1),
+                 (0x7D, 0x3, 0), (0x7D, 0x7, 0), (0x7D, 0xF, 1),
 +                (0x7C, 0x3, 0),
                  (0x77, 0x7, 1),
                  (0x74, 0x0, 0),
@@ -60,13 +60,14 @@
                  (0x78, 0x5, 1),
                  (0x7B, 0x3, 1),
                  (0x79, 0x3, 0), (0x79, 0x7, 0), (0x79, 0x7, 1)]
--    return stimulus, expected, [0x70, 0x71, 0x72, 0x73, 0x76, 0x7A, 0x77, 0x74, 0x75, 0x78, 0x7B, 0x79]
-+    return stimulus, expected, [0x70, 0x71, 0x72, 0x73, 0x76, 0x7A, 0x7C, 0x77, 0x74, 0x75, 0x78, 0x7B,
-+                                0x79]
+-    return stimulus, expected, [0x70, 0x71, 0x72, 0x73, 0x76, 0x7A, 0x7D, 0x77, 0x74, 0x75, 0x78, 0x7B,
+-                                0x79]
++    return stimulus, expected, [0x70, 0x71, 0x72, 0x73, 0x76, 0x7A, 0x7D, 0x7C, 0x77, 0x74, 0x75, 0x78,
++                                0x7B, 0x79]
  
  
  def case_malformed(depth):
-@@ -625,6 +630,8 @@ def main():
+@@ -634,6 +638,8 @@ def main():
          good = good and matched
          if name == "full_scale":
              good = check_full_scale(chip) and good
@@ -75,7 +76,7 @@
      print("all cases as intended" if good else "some cases not as intended")
      if args.check:
          good = compare_cases(CASES_DIR, committed_dir) and good
-@@ -656,5 +663,13 @@ def check_full_scale(chip):
+@@ -665,5 +671,13 @@ def check_full_scale(chip):
      return saturated == 912 and max(metrics) <= 57912
  
  
@@ -197,12 +198,12 @@
  
  A case whose clk_fe reset reaches the core while it reads a configuration packet also
  has ``NAME.cut.hex``, which the bench does not read. Each line gives the index of that
-@@ -152,7 +153,9 @@ tag.
-        block 0x73, and writes with bits above the register widths (0x74 and 0x75).
-        ``PAGE_THR`` is set to 27, which equals the metric of every attempt of block
-        0x76, so its early attempts fail and it passes after position 3. Block 0x7A
--       repeats it in the other bank half. Block 0x77,
-+       repeats it in the other bank half. Block 0x7C sends only its first two bursts,
+@@ -155,7 +156,9 @@ tag.
+        repeats it in the other bank half. Block 0x7D repeats it after a packet in
+        which a ``TSC`` write follows the ``PAGE_THR`` write, so the threshold register
+        is clocked twice after its load, where the packet before block 0x76 clocks it
+-       once. Block 0x77,
++       once. Block 0x7C sends only its first two bursts,
 +       so the record of its early attempt is sent at block 0x77 with status bit 18
 +       set for the Fire check and bit 19 clear for the guard. Block 0x77,
         with early decoding off, ends at block 0x74 and its final attempt passes with
