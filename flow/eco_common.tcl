@@ -54,6 +54,41 @@ proc read_eco_netlist {path} {
   }
   close $channel
   puts "ECO netlist: [array size eco_master] cells from $path"
+  record_base_slack
+}
+
+# Note the setup slack of each driven net before the ECO changes the block
+# New loads are kept off the nets that have little of it, and the timing of the block is
+# only known before the first change, so every ECO takes it when it reads its netlist.
+proc record_base_slack {} {
+  global base_slack extraction_rules
+  array unset base_slack
+  extract_parasitics -for_timing -ext_model_file $extraction_rules
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+      if {[llength $pin] == 1} {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack]} {
+          set base_slack([$net getName]) $slack
+        }
+      }
+    }
+  }
+  puts "Base slack noted on [array size base_slack] nets"
+}
+
+# Tell a block net whose setup slack before the ECO was under the load margin
+proc is_tight_net {net} {
+  global base_slack eco_load_margin
+  set name [$net getName]
+  return [expr {[info exists base_slack($name)] && $base_slack($name) < $eco_load_margin}]
 }
 
 # Give a register's name as the synthesized netlist writes it
@@ -420,6 +455,9 @@ proc spread_new_cells {cells} {
   set known [dict create]
   for {set round 0} {$round < 12} {incr round} {
     foreach inst $cells {
+      if {[info exists ::anchored_cells] && [dict exists $::anchored_cells [$inst getName]]} {
+        continue
+      }
       set x_sum 0.0
       set y_sum 0.0
       set count 0
@@ -451,6 +489,9 @@ proc spread_new_cells {cells} {
     }
   }
   foreach inst $cells {
+    if {[info exists ::anchored_cells] && [dict exists $::anchored_cells [$inst getName]]} {
+      continue
+    }
     if {![dict exists $known [$inst getName]]} {
       error "no placed neighbour for [$inst getName]"
     }
@@ -1411,10 +1452,14 @@ proc pull_to_gates {registers reach} {
   }
 }
 
-# Keep the nets that new cells load within the fanout limit
+# Keep the nets that new cells load within the fanout limit, and new logic off tight nets
 # A new load first moves to a net of the same buffer tree that has room. Where none has, a
 # buffer takes the new loads and enough old ones that the net itself ends within the limit.
+# New logic on a net that was tight before the ECO goes behind a buffer placed beside the
+# net's driver, so that the net gains one short load and the block's path through it keeps
+# its slack. Loading such a net up to the fanout limit took 1.4 ns from the packet reader.
 proc relieve_fanout {cells limit} {
+  global anchored_cells
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_2]
   set buffers {}
@@ -1422,12 +1467,14 @@ proc relieve_fanout {cells limit} {
   foreach inst $cells {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$iterm isInputSignal] && [net_loads $net] > $limit} {
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$iterm isInputSignal]
+          && ([net_loads $net] > $limit || [tight_logic_loads $net $cells] ne "")} {
         dict set nets [$net getName] $net
       }
     }
   }
   dict for {name net} $nets {
+    set tight [expr {[tight_logic_loads $net $cells] ne ""}]
     set moving {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal] && [lsearch -exact $cells [$iterm getInst]] >= 0} {
@@ -1435,44 +1482,44 @@ proc relieve_fanout {cells limit} {
       }
     }
 
-    # Move new loads onto roomy nets of the tree
+    # Move new loads onto roomy nets of the tree that have slack to spare
     set tree [buffer_tree [buffer_root $net]]
-    set left {}
     foreach iterm $moving {
-      if {[net_loads $net] <= $limit} {
+      if {!$tight && [net_loads $net] <= $limit} {
         break
       }
       set roomy {}
       foreach other $tree {
-        if {$other ne $net && [net_loads $other] < $limit} {
+        if {$other ne $net && [net_loads $other] < $limit && ![is_tight_net $other]} {
           lappend roomy $other
         }
       }
       if {[llength $roomy] == 0} {
-        lappend left $iterm
         continue
       }
       $iterm disconnect
       tap_tree $iterm $roomy $limit
     }
-    set excess [expr {[net_loads $net] - $limit}]
-    if {$excess <= 0} {
+    set taken {}
+    if {$tight} {
+      set taken [tight_logic_loads $net $cells]
+    }
+    foreach iterm $moving {
+      if {[$iterm getNet] eq $net && [lsearch -exact $taken $iterm] < 0 && [net_loads $net] > $limit} {
+        lappend taken $iterm
+      }
+    }
+    if {[llength $taken] == 0} {
       touch_net $net
       puts "Moved new loads of $name within its buffer tree"
       continue
     }
 
     # Buffer the rest with the old loads nearest to them, at most the limit on each buffer
-    set taken {}
-    foreach iterm $moving {
-      if {[$iterm getNet] eq $net} {
-        lappend taken $iterm
-      }
-    }
     lassign [iterm_center [lindex $taken 0]] x y
     set old {}
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [lsearch -exact $taken $iterm] < 0} {
+      if {[$iterm isInputSignal] && [lsearch -exact $taken $iterm] < 0 && [lsearch -exact $cells [$iterm getInst]] < 0} {
         lassign [iterm_center $iterm] ox oy
         lappend old [list [expr {abs($ox - $x) + abs($oy - $y)}] $iterm]
       }
@@ -1485,6 +1532,12 @@ proc relieve_fanout {cells limit} {
       }
       lappend taken [lindex $item 1]
     }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
     for {set start 0} {$start < [llength $taken]} {incr start $limit} {
       set buffer [odb::dbInst_create $block $master [eco_name ${name}_buffer_$start]]
       set output [odb::dbNet_create $block [eco_net_name ${name}_buffered_$start]]
@@ -1494,11 +1547,43 @@ proc relieve_fanout {cells limit} {
         $iterm disconnect
         $iterm connect $output
       }
+      if {$tight && $driver ne ""} {
+        $buffer setLocation {*}[$driver getLocation]
+        $buffer setPlacementStatus PLACED
+        dict set anchored_cells [$buffer getName] 1
+      }
       touch_net $output
       lappend buffers $buffer
     }
     touch_net $net
-    puts "Buffered [llength $taken] loads of $name, [net_loads $net] left on it"
+    puts [format "Buffered %d loads of %s, %d left on it%s" [llength $taken] $name [net_loads $net] \
+      [expr {$tight ? ", base slack [format %.3f $::base_slack($name)] ns" : ""}]]
   }
   return $buffers
+}
+
+# List the new logic's loads on a block net that was tight before the ECO
+# Registers' reset, scan and clock pins follow their own trees and stay as they are. A single
+# new load is left on the net, since a buffer in its place would load the net just the same.
+proc tight_logic_loads {net cells} {
+  set loads {}
+  if {![is_tight_net $net]} {
+    return $loads
+  }
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [lsearch -exact $cells $driver] >= 0} {
+      return {}
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [lsearch -exact $cells $inst] >= 0 && ![[$inst getMaster] isSequential]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] < 2} {
+    return {}
+  }
+  return $loads
 }

@@ -156,6 +156,10 @@ set design_max_fanout 8
 set eco_setup_margin 0.3
 # New loads on a block net with less setup slack than this go behind a buffer of their own.
 set eco_isolate_margin 0.2
+# New logic on a block net with less setup slack than this before the ECO goes behind a buffer
+# beside the net's driver. New loads filled a net of 1.76 ns slack to the fanout limit and took
+# 1.4 ns of it.
+set eco_load_margin 1.8
 # Free scan enable loads kept near the gates that the ECOs' new registers join (ECO 1 adds 16
 # under u_cfg and 8 capture bits, ECO 2 adds 8 under u_cfg and 3 under u_seq).
 set scan_enable_reserve {u_cfg 28 u_seq 6 u_bbuf0 6 u_bbuf1 6}
