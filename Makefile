@@ -380,7 +380,29 @@ pins-bad:
 pin-table: floorplan
 	cp $(FLOW_DIR)/pin_plan.csv $(PIN_PLAN)
 
-.PHONY: pin-check pins-bad pin-table
+# The integration notes' pin table, from the routed base, both modes' constraints and the plan
+pin-doc-table: route
+	@tclsh scripts/pin_table.tcl $(FLOW_DIR)/final.def constraints/pchd_func.sdc constraints/pchd_shift.sdc $(PIN_PLAN)
+
+.PHONY: pin-check pins-bad pin-table pin-doc-table
+
+# Stages of one path of a level at the slow corner, with the parasitics of its sign-off run
+# PATH_FROM and PATH_TO name the start and end pins.
+PATH_LEVEL ?= base
+PATH_RUN_base = build/signoff/pchd-base
+PATH_RUN_eco1 = build/signoff/eco1
+PATH_RUN_eco2 = build/signoff/eco2
+PATH_RUN_eco3 = build/signoff/eco3
+PATH_NETLIST_base = $(FLOW_DIR)/final.v
+PATH_NETLIST_eco1 = build/eco1/final.v
+PATH_NETLIST_eco2 = build/eco2/final.v
+PATH_NETLIST_eco3 = build/eco3/final.v
+
+path-stages:
+	PATH_NETLIST=$(PATH_NETLIST_$(PATH_LEVEL)) PATH_SPEF=$(PATH_RUN_$(PATH_LEVEL))/parasitics/slow_1p08V_125C.spef \
+	  PATH_FROM='$(PATH_FROM)' PATH_TO='$(PATH_TO)' sta -no_splash -exit scripts/path_stages.tcl
+
+.PHONY: path-stages
 
 # Report a level's utilization on its final layout
 utilization-level:

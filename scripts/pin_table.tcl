@@ -1,10 +1,31 @@
 # Pin table of pchd
 
-if {$argc != 3} {
-  puts stderr "usage: tclsh scripts/pin_table.tcl LAYOUT.def FUNC.sdc SHIFT.sdc"
+if {$argc != 4} {
+  puts stderr "usage: tclsh scripts/pin_table.tcl LAYOUT.def FUNC.sdc SHIFT.sdc PIN_PLAN.csv"
   exit 2
 }
-lassign $argv def_file func_sdc shift_sdc
+lassign $argv def_file func_sdc shift_sdc plan_file
+
+# Read the pin plan: port, group, edge, layer, x, y
+set plan {}
+set file [open $plan_file]
+foreach line [split [read $file] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#" || [string match "port,*" $line]} {
+    continue
+  }
+  set fields [split $line ","]
+  if {[llength $fields] != 6} {
+    puts stderr "pin_table: cannot read the plan line '$line'"
+    exit 1
+  }
+  lassign $fields port group edge layer x y
+  dict set plan $port [list $group $edge $y]
+}
+close $file
+if {[dict size $plan] == 0} {
+  puts stderr "pin_table: $plan_file holds no pin"
+  exit 1
+}
 
 # Read the signal pins of the routed DEF
 set file [open $def_file]
@@ -161,16 +182,30 @@ dict for {name pin} $pins {
     puts stderr "pin_table: $name has no constraint in either mode"
     exit 1
   }
-  lappend rows [list [dict get $edge_order $edge] $along $name $direction $layer $clock $func_budget $shift_budget $edge]
+  if {![dict exists $plan $name]} {
+    puts stderr "pin_table: $name is not in the plan"
+    exit 1
+  }
+  lassign [dict get $plan $name] group plan_edge plan_y
+  if {$plan_edge ne $edge} {
+    puts stderr "pin_table: $name is on the $edge edge, planned on the $plan_edge edge"
+    exit 1
+  }
+  lappend rows [list [dict get $edge_order $edge] $along $name $direction $layer $clock $func_budget $shift_budget $edge $group $plan_y]
+}
+if {[dict size $plan] != [llength $rows]} {
+  puts stderr "pin_table: the plan holds [dict size $plan] pins, the layout [llength $rows]"
+  exit 1
 }
 set rows [lsort -integer -index 0 [lsort -real -index 1 $rows]]
 puts ".. csv-table::"
-puts "   :header: Edge, Pin, Direction, Layer, \"Position (um)\", Clock, Operation, Scan shift"
-puts "   :widths: 6, 14, 8, 7, 8, 9, 22, 18"
+puts "   :header: Edge, Group, Pin, Direction, Layer, \"Plan (um)\", \"Layout (um)\", Clock, Operation, Scan shift"
+puts "   :widths: 5, 9, 13, 7, 7, 7, 7, 8, 20, 17"
 puts ""
 foreach row $rows {
-  lassign $row order along name direction layer clock func_budget shift_budget edge
-  puts [format {   %s, ``%s``, %s, %s, %.2f, %s, %s, %s} $edge $name $direction $layer $along $clock \
+  lassign $row order along name direction layer clock func_budget shift_budget edge group plan_y
+  puts [format {   %s, %s, ``%s``, %s, %s, %.2f, %.2f, %s, %s, %s} $edge $group $name $direction $layer \
+    $plan_y $along $clock \
     [expr {$func_budget eq "" ? "" : "\"$func_budget\""}] [expr {$shift_budget eq "" ? "" : "\"$shift_budget\""}]]
 }
 puts stderr "pin_table: [llength $rows] rows written"
