@@ -22,6 +22,8 @@ except = [
   # Gates that the burst-erasure script removes, as its reports/removed_cells.txt lists them
   "_29719_",
   "_29720_",
+  "_29728_",
+  "_29729_",
   "_29730_",
   "_29732_",
   "_29762_",
@@ -49,8 +51,6 @@ except = [
   "_50210_",
   "eco1__30275_",
   "eco1__30276_",
-  "rebuffer9216",
-  "remap10077",
 ]
 reason = "the burst erasure adds the 8 ERASE_THR registers under the configuration gate and the sequencer's last-burst registers under its own gate, so only these sinks are new to the tree. The listed gates fed the old early trigger, mask set and position-3 uses, and are removed because nothing reads them once their loads move to the patched logic"
 
