@@ -7,7 +7,8 @@ added cases 11 to 14, and the ECO work found cases 15 to 17 in the plan's provis
 for the ECOs. Cases 18 to 22 come from the review of the plan for release 1.1 (spare
 cells and the metal-only ECO 3), where they are findings 11 to 15, and case 23 from the
 ECO 3 work. Cases 24 to 28 come from the review of the plan for release 1.2 (power
-recovery), where they are findings 16 to 20. Each fault below is fixed in :doc:`plan` or :doc:`interface`,
+recovery), where they are findings 16 to 20, and cases 29 to 32 from the review of the
+plan for release 1.3 (the pin plan), where they are findings 21 to 24. Each fault below is fixed in :doc:`plan` or :doc:`interface`,
 and the last column names the bench run (``+test=NAME``), check or flow run that
 shows the fix. Severity is that of the fault in the plan as reviewed.
 
@@ -272,3 +273,52 @@ shows the fix. Severity is that of the fault in the plan as reviewed.
      - the idle breakdown by clock branch before (``runs/power-01.rst``) and after
        (``runs/power-02.rst``, ``runs/signoff-06.rst``), slow corner with the run's
        parasitics
+   * - 29
+     - high
+     - Pins are placed at the floorplan step, before placement, the clock tree and
+       stitching. Groups centred on the registers that they meet would be read from
+       unplaced cells, and a table copied from 1.2 keeps where 1.2's placer pulled them.
+     - ``flow/pin_plan.tcl`` derives each group's position by query from what the
+       floorplan fixes: the macro rows (``smp_*`` centred between ``u_bbuf1``'s top and
+       ``u_bbuf0``'s bottom), the central band, the decoder's region (``blk_*`` and
+       ``rf_ctrl`` within its band) and the die's edges (``clk_core`` at the middle of the
+       east edge). Placement brings the registers to the pins.
+     - ``make pin-check`` at every level of the whole run in ``runs/signoff-07.rst``,
+       and ``make pins-bad``, in which the check fails on a moved, a removed and an
+       added pin; the plan's table with its reasons in :doc:`floorplan`, Pins
+   * - 30
+     - high
+     - ECO 1's configuration case already sets ``PAGE_THR`` at block 0x76's metric, so a
+       new threshold case would not answer the survivor ``u_cfg.page_thr[7]`` inverted.
+       ECO 2's and ECO 3's patches rewrite the same case's expected list, so a change to
+       ECO 1's cases alone stops both builds.
+     - The survivor's log and repeat command show that the mutated bit is the register's
+       Q, not its reset value. Q also feeds the register's hold path, so the bit flips
+       on every gated configuration edge that does not load it, and a threshold written
+       alone reads back as written. ECO 1's configuration case now writes the threshold
+       and then a second word, ``(0x02,27),(0x01,2)``, and checks block 0x7D, and ECO 2's
+       and ECO 3's patches were rebased in the same commit.
+     - the mutant check of ECO 1 in the whole run of ``runs/signoff-07.rst``, with the
+       survivor's log read (Mutant check in :doc:`integration`); the mutant on the 1.2
+       ECO 1 bench fails the configuration case with 7 errors; ``make signoff`` of all
+       four levels
+   * - 31
+     - medium
+     - A clock root kept short cannot hold: ``clk_core`` is on the east edge and the
+       tree puts the trunk gate near the die's centre. Moving the gate east would
+       lengthen its enable, the OR of every request, on ECO levels whose tree is frozen.
+     - ``clk_core`` and ``core_rst_n`` sit at the middle of the east edge, level with the
+       die's centre, and the trunk gate and root buffer stay where the tree places them.
+     - insertion delay and skew at every level, and ECO 1, ECO 2 and ECO 3 setup beside
+       the base's, in ``runs/signoff-07.rst``
+   * - 32
+     - medium
+     - Fixed scan ports with chains stitched by location: chain 7's serpentine starts and
+       ends at the west ends of two halves of the clk_fe registers, so adjacent
+       ``scan_in[7]`` and ``scan_out[7]`` could sit beside only one end, and chains 0 to 6
+       would end across the whole core height.
+     - Each chain is stitched from its own ports (``flow/stitch.tcl``): its first register
+       is the one nearest its ``scan_in``, its last the non-synchronizer register nearest
+       its ``scan_out``, and chains 0 to 6 take their bands in the order of their pins.
+     - ``make scan-shift`` at every level, and each chain's links from its ports in the
+       stitch log, in ``runs/signoff-07.rst``

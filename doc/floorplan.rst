@@ -125,10 +125,85 @@ then within 150 um of an island, which ``make spare-map`` checks and tabulates.
 Pins
 ----
 
-Pins are on Metal3. The west edge holds ``clk_fe``, ``fe_rst_n``, ``smp_data``,
-``smp_valid``, ``smp_ready``, ``scan_in[7]`` and ``scan_out[7]``. The east edge holds
-``clk_core``, ``core_rst_n``, ``blk_data``, ``blk_valid``, ``blk_ready``, ``rf_ctrl``,
-``scan_en``, ``test_mode``, ``scan_in[6:0]`` and ``scan_out[6:0]``.
+From release 1.3 the pins follow a plan that holds for every level and every later
+release. ``flow/pin_plan.tcl`` names every signal port with its group and its order and
+places it at the floorplan step, after the macro rows and the unit regions and before any
+cell has a place, so no port is left to the pin placer. Each group's position is worked
+out by query from what the floorplan has fixed by then: the macro rows, the central band,
+the decoder's region and the die's edges. Placement then brings each interface's
+registers to its pins. The step writes the plan it applied, read back from the layout,
+and ``doc/pin_plan.csv`` is the released copy (``make pin-table`` writes it from a build).
+``make pin-check`` compares the pins of every level's layout with that copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 30 32
+
+   * - Edge
+     - Group, south to north
+     - Position (y of the pin centres)
+     - Reason
+   * - West
+     - ``scan_in[7]``, ``scan_out[7]``
+     - one group gap south of the front-end group, 527.10 to 528.78 um
+     - chain 7 holds the clk_fe registers, which sit at the west edge with the front
+       end; its two ports sit side by side so that the chain starts and ends there
+   * - West
+     - ``smp_data[0]`` to ``smp_data[33]``, ``smp_valid``, ``smp_ready``
+     - centred between the top of ``u_bbuf1`` (south row) and the bottom of ``u_bbuf0``
+       (north row), 533.82 to 592.62 um
+     - the front end writes both burst buffers, so its registers sit midway between
+       their pins
+   * - West
+     - ``clk_fe``, ``fe_rst_n``
+     - one group gap north of the front-end group, 597.66 to 599.34 um
+     - beside the front end, the only clk_fe logic
+   * - East
+     - ``scan_en``, ``test_mode``, then ``scan_in[n]`` beside ``scan_out[n]`` for
+       chains 0 to 6
+     - centred between the bottom of the central band and the clock group, 363.30 to
+       388.50 um
+     - away from the functional groups, in chain order, on the part of the band that
+       they leave free
+   * - East
+     - ``clk_core``, ``core_rst_n``
+     - level with the die's centre (563.22 um), 562.38 to 564.06 um
+     - the trunk gate, which the tree places, stands near the middle of the die (at
+       x = 1,055 um, y = 544 um in the 1.3 base), so the root runs west from the port at
+       nearly its level
+   * - East
+     - ``blk_data[0]`` to ``blk_data[31]``, ``blk_valid``, ``blk_ready``
+     - one group gap north of the clock group, 569.10 to 624.54 um
+     - within the band of the decoder's region (194.5 to 931.9 um), where the result
+       unit's registers sit
+   * - East
+     - ``rf_ctrl[0]`` to ``rf_ctrl[3]``
+     - one group gap north of the result group, 629.58 to 634.62 um
+     - beside the result group, also driven from the decoder's region
+
+The figures are those of the 1.3 layouts. The step stops if a pin falls outside its band
+(the central band on the west edge, the decoder's band on the east edge), or if the plan
+and the netlist's ports differ by a name.
+
+Layer, pitch and gap. Pins are on Metal3, whose routing tracks run east and west at a
+pitch of 0.42 um with a least width of 0.2 um, so a chip-level route reaches each pin
+straight from the edge on its own track. Each pin is a 0.2 um wide, 0.72 um long
+rectangle on a track, which is Metal3's least area (0.144 um2). Pins stand on every
+fourth track, a pitch of 1.68 um: a via that a chip route drops beside a pin is wider
+than a Metal3 wire and closes the neighbouring track, so three tracks between pins leave
+each route one free track on either side to turn onto a lower or upper layer. Groups are
+apart by 5.04 um, three pitches, so two empty pin slots separate them. That is the
+requirement of a pitch again with room for a shield or a jog between two interfaces. At
+this pitch the 40 west pins take 72.24 um of the edge (527.10 to 599.34 um), and the 56
+east pins 72.24 um from the clock group to ``rf_ctrl`` (562.38 to 634.62 um) and 25.20 um for
+the scan group, well within the decoder's 737 um band.
+
+Scan chains. Each chain is stitched after global placement from its own ports: its first
+register is the one nearest its ``scan_in``, its last the non-synchronizer register
+nearest its ``scan_out``, and the rest are ordered in two serpentine halves between them.
+Chains 0 to 6 take their bands in the order of their pins, and their lengths stay within
+one register of each other. The stitch log gives each chain's link from ``scan_in`` to
+its first register and from its last register to ``scan_out``.
 
 Power grid
 ----------

@@ -9,12 +9,14 @@ ECO 1 and ECO 2 add logic, and ECO 3 changes metal only. The ports and their beh
 are specified in :doc:`interface`, and the floorplan with its derivations in
 :doc:`floorplan`.
 
-This is release 1.2. It adds a trunk clock gate above the unit gates (see Clocks and
-resets), which lowers the block's idle and workload power, and lays out the base again on
-the frozen outline, with 518 spare cells in 37 islands (see Spare cells in :doc:`floorplan`).
-ECO 1, ECO 2 and ECO 3 were run again on it. Release 1.2 supersedes the 1.1 layout for
-every stepping: the B1 masks come from the ``eco2`` level below, and the B2 metal-only list
-is taken against that level. Release 1.1 can still be built from its commit ``e84a672``.
+This is release 1.3. It lays out all four levels again from release 1.2's RTL and
+netlist, with a pin plan that fixes every pin from this release on (see Pins below, and
+Pins in :doc:`floorplan`), and with 448 spare cells in 32 islands (see Spare cells in
+:doc:`floorplan`). **Every pin moved against release 1.2**, which is a change of the
+block's interface. Release 1.3 supersedes the 1.2 and 1.1 layouts for every stepping: the
+B1 masks come from the ``eco2`` level below, and the B2 metal-only list is taken against
+that level. Release 1.2 can still be built from its commit ``7174750`` and release 1.1 from
+``e84a672``.
 
 Levels
 ------
@@ -29,7 +31,7 @@ Levels
    * - ``base``
      - the frozen RTL, with the spare cells
      - ``build/flow/final.*``
-     - the whole ``make signoff`` run of ``runs/signoff-06.rst``, commit ``7174750``
+     - the sign-off run of ``runs/signoff-07.rst``, commit ``c592045``
    * - ``eco1``
      - the base with the false-page guard
      - ``build/eco1/final.*``
@@ -44,10 +46,11 @@ Levels
      - ``build/eco3/final.*``
      - the same run
 
-That run rebuilt every level from a clean checkout and ran the sign-off command on each.
-Every check passed but the mutant check, which is open at every level (see What was not
-checked), so the block is not signed off, and the release runs, which take no pending item,
-gave ``SIGNOFF FAIL`` at every level on that check alone (``runs/signoff-06.rst``). The mean
+That run rebuilt every level from a clean checkout in one build folder, continued once
+after ECO 2's frozen exceptions were corrected (``runs/signoff-07.rst``), and ran the
+sign-off command on each. Every check passed but the mutant check, which is open at every
+level (see What was not checked), so the block is not signed off, and a release run, which
+takes no pending item, gives ``SIGNOFF FAIL`` on that check. The mean
 arrivals come from each level's sign-off run. The clock-tree figures come from the
 level's views, which read the same run's parasitics (``build/views/<level>/arrival.txt``),
 and at the slow corner equal those of ``make clock-tree-level``. The scan figures come
@@ -90,33 +93,33 @@ clock gates are left out, as sign-off counts it. The figures are the same in bot
      - ``clk_fe`` typical
      - ``clk_fe`` fast
    * - base
-     - 1.893
-     - 1.198
-     - 0.802
-     - 0.734
-     - 0.455
-     - 0.296
+     - 1.975
+     - 1.238
+     - 0.821
+     - 0.642
+     - 0.401
+     - 0.267
    * - eco1
-     - 1.903
-     - 1.204
-     - 0.806
-     - 0.735
-     - 0.455
-     - 0.296
+     - 1.982
+     - 1.242
+     - 0.824
+     - 0.643
+     - 0.401
+     - 0.267
    * - eco2
-     - 1.905
-     - 1.206
-     - 0.807
-     - 0.735
-     - 0.455
-     - 0.296
+     - 1.986
+     - 1.245
+     - 0.825
+     - 0.643
+     - 0.401
+     - 0.267
    * - eco3
-     - 1.905
-     - 1.206
-     - 0.807
-     - 0.735
-     - 0.455
-     - 0.296
+     - 1.986
+     - 1.245
+     - 0.825
+     - 0.643
+     - 0.401
+     - 0.267
 
 The tree of ``clk_core`` must stay within 2.7 ns of insertion delay and 0.6 ns of skew
 at the slow corner, so that the top can balance it with the DSP domain. Both are taken
@@ -134,35 +137,34 @@ derate. Insertion delay is the latest arrival, and skew is the latest less the e
      - Skew, fast
    * - base
      - 4,516
-     - 2.111
-     - 0.329
-     - 0.885
-     - 0.111
+     - 2.188
+     - 0.264
+     - 0.945
+     - 0.133
    * - eco1
      - 4,540
-     - 2.116
-     - 0.330
-     - 0.914
-     - 0.138
+     - 2.254
+     - 0.328
+     - 0.976
+     - 0.163
    * - eco2
      - 4,551
-     - 2.116
-     - 0.329
-     - 0.915
-     - 0.138
+     - 2.274
+     - 0.343
+     - 0.982
+     - 0.167
    * - eco3
      - 4,551
-     - 2.116
-     - 0.329
-     - 0.915
-     - 0.138
+     - 2.273
+     - 0.343
+     - 0.982
+     - 0.167
 
 ECO 1 and ECO 2 added their registers to existing leaves without touching the tree, so the
-skew moved with them, and at ``eco2`` it keeps 0.271 ns of margin at the slow corner. ECO
-3 added no sink, so its tree is ECO 2's. The latest sink is
-``u_chan_est.correlation_i[4][7]`` at every level; the earliest is ``u_bbuf1.u_mem/B_CLK``
-at every level. Note that ``make clock_tree`` on the base reads the flow's own extraction
-and gave 2.038 and 0.354 ns.
+skew moved with them, and at ``eco2`` it keeps 0.257 ns of margin at the slow corner. ECO
+3 added no sink, so its tree is ECO 2's. The latest sink is a configuration register at every
+level (``u_cfg.tsc[2]`` at the base, ``u_cfg.page_thr[12]`` at ``eco1`` and
+``u_cfg.erase_thr[2]`` at ``eco2`` and ``eco3``), and the earliest is ``u_sbank3.u_mem/A_CLK``.
 
 Port budgets
 ------------
@@ -215,8 +217,8 @@ The ``rf_ctrl`` registers need no cap on their own clock arrival, although the R
 scheduler sits across the die. Their 3.6 ns is counted from the same mean arrival as every
 other budget, and the sign-off clocks check holds each register on a port path within 0.5
 ns of that mean on ``clk_core`` (1.154 ns on ``clk_fe``). The block's own timing covers
-that distance, so the top sees only the mean. The farthest port register stood 0.097 ns
-from the mean in the base, 0.102 ns at ``eco1``, 0.104 ns at ``eco2`` and 0.103 ns at
+that distance, so the top sees only the mean. The farthest port register stood 0.077 ns
+from the mean in the base, 0.082 ns at ``eco1``, 0.084 ns at ``eco2`` and 0.082 ns at
 ``eco3``, over both modes and every corner.
 
 A decode attempt ends within 1,200 ``clk_core`` cycles of the last sample of the burst
@@ -248,36 +250,36 @@ your grid feeds every strap.
      - Idle standard-cell power, slow
      - Idle, of full load
    * - base
-     - 9.41 mW
-     - 0.189 mV
-     - 0.193 mV
-     - 0.016%
-     - 0.314 mW
-     - 3.6%
+     - 9.39 mW
+     - 0.124 mV
+     - 0.130 mV
+     - 0.011%
+     - 0.309 mW
+     - 3.5%
    * - eco1
-     - 9.44 mW
-     - 0.190 mV
-     - 0.199 mV
-     - 0.017%
-     - 0.316 mW
-     - 3.6%
+     - 9.42 mW
+     - 0.126 mV
+     - 0.131 mV
+     - 0.011%
+     - 0.310 mW
+     - 3.5%
    * - eco2
-     - 9.45 mW
-     - 0.190 mV
-     - 0.200 mV
-     - 0.017%
-     - 0.316 mW
-     - 3.6%
+     - 9.43 mW
+     - 0.126 mV
+     - 0.131 mV
+     - 0.011%
+     - 0.310 mW
+     - 3.5%
    * - eco3
-     - 9.45 mW
-     - 0.190 mV
-     - 0.200 mV
-     - 0.017%
-     - 0.316 mW
-     - 3.6%
+     - 9.43 mW
+     - 0.126 mV
+     - 0.131 mV
+     - 0.011%
+     - 0.310 mW
+     - 3.5%
 
-The block's share is therefore at most 0.200 mV, and the top level may take the rest,
-2.98% (35.8 mV), for its drop from the bumps to the block's straps. If your grid reaches
+The block's share is therefore at most 0.131 mV, and the top level may take the rest,
+2.99% (35.9 mV), for its drop from the bumps to the block's straps. If your grid reaches
 fewer straps than all 33 of a rail, the block's drop will be higher than given here.
 
 Scan and memory test
@@ -304,14 +306,14 @@ first flop by an AND gate with ``scan_en``.
      - ``clk_core``
      - 645
      - 665
-     - 673
-     - 673
+     - 675
+     - 675
    * - 1
      - ``clk_core``
      - 644
      - 644
-     - 644
-     - 644
+     - 645
+     - 645
    * - 2
      - ``clk_core``
      - 644
@@ -328,20 +330,20 @@ first flop by an AND gate with ``scan_en``.
      - ``clk_core``
      - 644
      - 644
-     - 647
-     - 647
+     - 644
+     - 644
    * - 5
      - ``clk_core``
      - 644
-     - 644
-     - 644
-     - 644
+     - 647
+     - 647
+     - 647
    * - 6
      - ``clk_core``
      - 644
-     - 648
-     - 648
-     - 648
+     - 645
+     - 645
+     - 645
    * - 7
      - ``clk_fe``
      - 62
@@ -355,7 +357,7 @@ first flop by an AND gate with ``scan_en``.
      - 4,606
      - 4,606
 
-Every register is on a chain except the 74 spare flops, whose clock, data and scan data
+Every register is on a chain except the 64 spare flops, whose clock, data and scan data
 are tied low until an ECO uses them. A shift through every chain showed no mismatch at
 every level. ECO 1 and ECO 2 inserted their registers into the chains, so take the order
 from the level's own netlist. ECO 3 left the chains as they are at ``eco2``. No scan
@@ -371,7 +373,7 @@ Stepping
 The four levels have the same pins, sides, layers and positions, since every ECO, ECO 3
 included, kept the pins, the pin order and the outline frozen. The pin table below is the
 same when it is written from each level's DEF. The budgets are the same too, and the mean
-arrival of ``clk_core`` moves by at most 12 ps. What differs is logic behind the
+arrival of ``clk_core`` moves by at most 11 ps. What differs is logic behind the
 configuration registers and the result record.
 
 .. list-table:: Configuration registers
@@ -479,7 +481,7 @@ comes from an early attempt whose Fire check passed with a metric not below
 count these records. Bit 19 is never set without bit 18.
 
 The base already holds the ``status[18]`` register, loaded from a tie cell. ECO 3 moved
-its data pin to the Fire result (``u_tb_fire.pass``) and rerouted two nets. No cell was
+its data pin to the Fire result (``u_tb_fire.pass``) and rerouted the nets concerned. No cell was
 added, moved or resized, no spare cell was used, and the clock tree and the scan chains
 are those of ``eco2``. ``make eco3-masks`` compares the GDS of ``eco2`` and ``eco3``
 layer by layer (``build/eco3/reports/masks.rst``). Of the 34 GDS layers compared, only
@@ -495,32 +497,32 @@ layers, Metal1, Via1, TopVia1 and TopMetal1 are the same.
      - Polygons of the difference
    * - Metal2
      - 10/0
-     - 15.661
-     - 5
+     - 0.264
+     - 2
    * - Via2
      - 29/0
-     - 0.253
-     - 7
+     - 0.144
+     - 4
    * - Metal3
      - 30/0
-     - 26.538
-     - 5
+     - 23.871
+     - 8
    * - Via3
      - 49/0
-     - 0.180
-     - 5
+     - 0.325
+     - 9
    * - Metal4
      - 50/0
-     - 94.198
-     - 10
+     - 239.462
+     - 7
    * - Via4
      - 66/0
-     - 0.433
-     - 12
+     - 0.144
+     - 4
    * - Metal5
      - 67/0
-     - 64.576
-     - 6
+     - 23.156
+     - 2
 
 Each level's patched :doc:`interface` is written into ``build/eco1/src/doc``,
 ``build/eco2/src/doc`` or ``build/eco3/src/doc`` by ``make eco1-src``, ``make eco2-src``
@@ -626,16 +628,16 @@ What was not checked
 * The IR drop is static, at the workload's average power. No dynamic drop was analysed.
 * Only functional and shift modes are timed. A capture cycle with ``test_mode`` at 1 has
   no constraints of its own.
-* The bench catches 24 of 30 mutants at the base, 23 of 30 at ECO 1, 24 of 30 at ECO 2 and
-  24 of 30 at ECO 3, against a bar of 85%, so the mutant check is open at every level
-  (``tb/pending``). In control logic it catches 17 of 20 at the base, 18 of 20 at ECO 1,
-  18 of 20 at ECO 2 and 18 of 20 at ECO 3. The survivors, listed below, change no port in
-  any case, and the bench may not be edited. Two of them come with the trunk gate: its
-  enable without the sova unit's request, which by reading of the RTL the sequencer's
-  request covers, and the bmu request stuck at 1, which keeps the trunk open and costs
-  only power.
-* Hold margin at the fast corner is small, 0.043 ns in the base, 0.039 ns at ECO 1, 0.039
-  ns at ECO 2 and 0.039 ns at ECO 3, and flat timing of the top with this block has not
+* The bench catches 23 of 30 mutants at the base, 24 of 30 at ECO 1, 24 of 30 at ECO 2 and
+  24 of 30 at ECO 3 in the whole run of ``runs/signoff-07.rst``, against a bar of 85%, so the
+  mutant check is open at every level (``tb/pending``). In control logic it catches 17 of 20
+  at the base, 18 of 20 at ECO 1, 18 of 20 at ECO 2 and 18 of 20 at ECO 3. The survivors, in
+  the table below, change no port in any case, and the bench may not be edited. The base's
+  figure is one lower than 1.2's with the same RTL and bench: the bmu gate's test enable
+  stuck at 1 was proved equivalent and redrawn at 1.2, and at ECO 1 and ECO 2 of this run,
+  but its proof ended undecided at the base and at ECO 3 of this run.
+* Hold margin at the fast corner is small, 0.069 ns in the base, 0.069 ns at ECO 1, 0.068
+  ns at ECO 2 and 0.068 ns at ECO 3, and flat timing of the top with this block has not
   been run.
 * Idle power (see Power) leaves the SRAMs out, and is taken at the slow corner with the
   sign-off run's parasitics.
@@ -679,201 +681,251 @@ What was not checked
      - 8
      - 8
 
-The mutants that survive are the same at every level but one, ``u_cfg.page_thr[7]``,
-which only ECO 1's draw holds. Their numbers differ, because each level draws from its
-own sources. The table gives the number at each level as
-``build/signoff/<run>/mutants/mutants.csv`` lists it.
+The mutant check's survivors of the whole run of ``runs/signoff-07.rst``, as each level's
+``mutants/mutants.csv`` lists them, with the number at each level (each level draws from
+its own sources, so the numbers differ) and what each changes. Each survivor's line and the
+log of its last run (``mutants/runs/NUMBER.log``, repeated by the ``.log.cmd`` beside it)
+were read: every survivor passed the last case of the bench, and the reasons below come
+from the RTL. "Not drawn" means that the level's draw did not hold the mutant: at the ECO levels the
+bank-enable mutant is the draw's thirty-first, taken only where an earlier one was proved equivalent.
 
-.. list-table:: Mutant survivors
+.. list-table:: Mutant survivors, release 1.3
    :header-rows: 1
+   :widths: 22 8 5 5 5 5 50
 
    * - Mutant
-     - Draw, verdict
+     - Draw
      - base
      - eco1
      - eco2
      - eco3
-     - Why it survives
+     - What it changes, and why no port shows it
    * - ``u_bmu.bm`` never reset
-     - all, survived
+     - all
      - 0
      - 0
      - 0
      - 0
-     - Always written before it is read after a reset.
+     - The branch metrics come up unknown after a reset. Every metric is loaded on each
+       ``sym_valid`` before ``bm_valid``, which is reset, marks it for the sova unit, so
+       no reader takes a metric that was not written after the reset.
    * - ``u_bmu.u_icg.clk`` inverted at ``A_CLK`` of ``u_sbank2.u_mem``
-     - all, survived
+     - all
      - 2
      - 2
      - 2
      - 2
-     - The bank's macro is clocked half a cycle early, and every case still passes.
+     - Soft-value bank 2's macro is clocked on the falling edge, half a cycle early. In
+       zero-delay simulation its address, data and enables are already settled then, so it
+       writes and reads the same words, and the wrapper's capture register takes the read
+       word at the next rising edge as before. Only a timed netlist would show the lost
+       half cycle, and the mutant check simulates the RTL without delays.
    * - ``u_sova.u_icg.en`` stuck at 0 in the trunk gate's enable
-     - all, survived
+     - all
      - 11
      - 11
      - 12
      - 12
-     - By reading of the RTL, the sova unit works only during an equalization or a front-end clear, and the sequencer's own request holds the trunk gate open through both.
+     - The sova unit's request leaves the OR that opens the trunk gate. The sova unit
+       works only during an equalization or a front-end clear, and the sequencer's own
+       request, also in that OR, is high through both, so the trunk passes every edge
+       that the sova gate needs.
+   * - ``u_bmu.u_icg.scan_en`` stuck at 1 at ``SCE`` of the bmu gate's cell
+     - all
+     - 12
+     - 13, proved equivalent and redrawn
+     - 13, proved equivalent and redrawn
+     - 13, undecided, survived
+     - The bmu clock runs in every cycle that the trunk passes. The bmu's registers keep
+       their own enables (``sym_valid`` for the metrics, and ``bm_valid`` follows
+       ``sym_valid``), so the extra edges load nothing new; only power differs. The
+       sign-off command proved it equivalent at ECO 1 and ECO 2, and at the base in a
+       mutant-only run of the same RTL (1.2's commit ``a25e27e``), but at the base and at
+       ECO 3 of this run its proof ended undecided within the proof's limit, so it counted
+       as a survivor. Where it was proved, a further mutant was drawn in its place.
    * - ``u_bbuf1.rd_pending`` never reset
-     - all, survived
+     - all
      - 14
      - 15
      - 15
      - 15
-     - A stale read-pending bit after a reset only loads the capture register once more, and every reader marks its own read valid before it uses that register.
-   * - ``u_cfg.page_thr[7]`` inverted
-     - all, survived
-     -
-     - 12
-     -
-     -
-     - Moves ``PAGE_THR`` by 128, and no ECO 1 case has a terminated metric that close to its threshold.
+     - A read-pending bit left set after a reset loads the capture register once more
+       with the macro's output. Every reader marks its own read valid and takes the
+       capture register two cycles after its own read, by which time its own word has
+       overwritten the stale one.
    * - ``u_chan_est.correlation_q`` never reset
-     - all, survived
+     - all
      - 21
      - 23
      - 23
      - 23
-     - Always written before it is read after a reset.
-   * - ``u_deint.bank_wr[1]`` stuck at 1
-     - all, survived
+     - The quadrature correlations come up unknown after a reset. Every burst's start
+       clears all seven before the first training sample is added, and the magnitudes are
+       taken only after that.
+   * - ``u_deint.bank_wr[1]`` stuck at 1 in the logic of ``u_deint.bank_en``
+     - all
      - 28
      - 30
      - 30
-     - 30
-     - Soft-value bank 1 is enabled for extra reads, which no output uses.
+     - not drawn
+     - Soft-value bank 1 is enabled in every cycle, so it reads its current address
+       whenever it is not written. The deinterleaver tracks its own reads through the
+       two-cycle latency and takes bank 1's word only then, so the extra reads reach no
+       output; only power differs.
    * - ``u_pkt_rd.bbuf1_rd_en`` stuck at 1
-     - control, survived
+     - control
      - 93
      - 93
      - 93
      - 93
-     - Burst buffer 1 is then read every cycle, but its address still follows the reader that owns it and the wrapper's output register has a fixed two-cycle latency, so each reader gets its word in the cycle that its own read marks valid. Only power differs.
+     - Burst buffer 1 is read in every cycle, but its address still follows the reader
+       that owns it and the wrapper's output register has a fixed two-cycle latency, so
+       each reader gets its word in the cycle that its own read marks valid. Only power
+       differs.
    * - ``u_chan_est.energy_valid`` never reset
-     - control, survived at the base, set aside by the command's rule without proof at the ECO levels
+     - control
      - 103
-     - 103
-     - 103
-     - 103
-     - Its only readers, ``choose_valid`` and the energy sums, are cleared by the same reset with ``energy_lag`` and ``magnitude``, and the first edge after a reset is always a start that clears the energies. The ``estimator_reset`` case lands seven core resets with it high and passes on the mutant too.
+     - set aside by the command's rule
+     - set aside by the command's rule
+     - set aside by the command's rule
+     - Its only readers, ``choose_valid`` and the energy sums, are cleared by the same
+       reset with ``energy_lag`` and ``magnitude``, and the first edge after a reset is
+       always a start that clears the energies.
    * - ``u_chan_est.sym_valid`` stuck at 1 in ``u_bmu``'s clock request
-     - control, survived
+     - control
      - 109
      - 109
      - 110
      - 110
      - The bmu gate and the trunk gate then stay open, so only power differs.
 
+ECO 1's survivor of release 1.2, ``u_cfg.page_thr[7]`` inverted, is mutant 12 of ECO 1's
+draw, and this run caught it in the ``config`` case. Its line names the register's Q
+(Yosys's ``$aldff``, pin Q, bit 7 of 16), not its reset value. Q also feeds the register's
+hold path, so the stored bit flips on every gated configuration edge that does not load
+the register, and a threshold written alone still reads as written. ECO 1's configuration
+case now writes the threshold and then a second word, ``(0x02,27),(0x01,2)``, and checks
+block 0x7D, whose attempts the changed threshold decides otherwise.
+
 Pins
 ----
 
-Every signal pin is on Metal3, 0.72 by 0.2 um, at the west or east edge. The position is
-the pin's centre in y from the die's south edge. The budgets are those of Port budgets,
-where an unclocked port is bounded by a maximum delay with no hold check. The table was
-written by ``tclsh scripts/pin_table.tcl build/flow/final.def
-constraints/pchd_func.sdc constraints/pchd_shift.sdc`` and gives the same rows for the
-``eco1``, ``eco2`` and ``eco3`` layouts. The pins are not where release 1.1 had them: the
-1.2 base was laid out again, and the pin placer put both edges' pins in a new order
-between y = 287.70 and 839.58 um, so take the positions from this table.
+From release 1.3 every signal pin is placed by the pin plan (see Pins in :doc:`floorplan`),
+and every level of a release, and every later release, has the same pins. Every pin is on
+Metal3, 0.72 by 0.2 um, at the west or east edge, at a pitch of 1.68 um within a group and
+5.04 um between groups. The position is the pin's centre in y from the die's south edge:
+the plan's column is ``doc/pin_plan.csv``, and the layout's column is read from the routed
+base, ``build/flow/final.def`` of the whole run of ``runs/signoff-07.rst``. ``make
+pin-check`` found the same 96 positions in the ``eco1``, ``eco2`` and ``eco3`` layouts of
+that run. The budgets are those of Port budgets, where an unclocked port is bounded by a
+maximum delay with no hold check. The table was written by ``tclsh scripts/pin_table.tcl
+build/flow/final.def constraints/pchd_func.sdc constraints/pchd_shift.sdc
+doc/pin_plan.csv``, which stops on a pin missing from the plan or on another edge.
+
+**Interface change.** Every one of the 96 pins moved against release 1.2's table, by 61.3
+to 454.4 um, and none kept its 1.2 position; the pin placer had put 1.2's west pins
+between y = 287.70 and 839.58 um and its east pins in the same span, in no bit order. This
+is a change of the block's interface, and it holds from release 1.3 on: a chip built
+around 1.2's or 1.1's pins must take the positions from this table. The 1.2 and 1.1
+tables stay in those releases' commits.
 
 .. csv-table::
-   :header: Edge, Pin, Direction, Layer, "Position (um)", Clock, Operation, Scan shift
-   :widths: 6, 14, 8, 7, 8, 9, 22, 18
+   :header: Edge, Group, Pin, Direction, Layer, "Plan (um)", "Layout (um)", Clock, Operation, Scan shift
+   :widths: 5, 9, 13, 7, 7, 7, 7, 8, 20, 17
 
-   west, ``scan_in[7]``, input, Metal3, 287.70, clk_fe, "unclocked, at most 7.299 ns", "input 10 ns"
-   west, ``scan_out[7]``, output, Metal3, 590.10, clk_fe, "unclocked, at most 7.299 ns", "output 10 ns"
-   west, ``clk_fe``, input, Metal3, 808.50, , "clock, 38.461 ns", "clock, 50 ns"
-   west, ``smp_data[4]``, input, Metal3, 809.34, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[8]``, input, Metal3, 810.18, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[17]``, input, Metal3, 811.02, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[12]``, input, Metal3, 811.86, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[18]``, input, Metal3, 812.70, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[13]``, input, Metal3, 813.54, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[6]``, input, Metal3, 814.38, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[24]``, input, Metal3, 815.22, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[25]``, input, Metal3, 816.06, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[20]``, input, Metal3, 816.90, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[15]``, input, Metal3, 817.74, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[27]``, input, Metal3, 818.58, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[14]``, input, Metal3, 819.42, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[22]``, input, Metal3, 820.26, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[7]``, input, Metal3, 821.10, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[3]``, input, Metal3, 821.94, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[26]``, input, Metal3, 822.78, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[11]``, input, Metal3, 823.62, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[21]``, input, Metal3, 824.46, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[9]``, input, Metal3, 825.30, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[23]``, input, Metal3, 826.14, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[29]``, input, Metal3, 826.98, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[30]``, input, Metal3, 827.82, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[0]``, input, Metal3, 828.66, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_valid``, input, Metal3, 829.50, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[32]``, input, Metal3, 830.34, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[5]``, input, Metal3, 831.18, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[31]``, input, Metal3, 832.02, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[16]``, input, Metal3, 832.86, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[1]``, input, Metal3, 833.70, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[2]``, input, Metal3, 834.54, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``fe_rst_n``, input, Metal3, 835.38, , "unclocked, at most 7.299 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_ready``, output, Metal3, 836.22, clk_fe, "output 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[19]``, input, Metal3, 837.06, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[28]``, input, Metal3, 837.90, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[33]``, input, Metal3, 838.74, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   west, ``smp_data[10]``, input, Metal3, 839.58, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
-   east, ``scan_in[0]``, input, Metal3, 287.70, clk_core, "unclocked, at most 7.299 ns", "input 10 ns"
-   east, ``scan_in[1]``, input, Metal3, 288.54, clk_core, "unclocked, at most 7.299 ns", "input 10 ns"
-   east, ``scan_in[2]``, input, Metal3, 289.38, clk_core, "unclocked, at most 7.299 ns", "input 10 ns"
-   east, ``scan_in[3]``, input, Metal3, 290.22, clk_core, "unclocked, at most 7.299 ns", "input 10 ns"
-   east, ``scan_in[4]``, input, Metal3, 291.06, clk_core, "unclocked, at most 7.299 ns", "input 10 ns"
-   east, ``scan_in[5]``, input, Metal3, 291.90, clk_core, "unclocked, at most 7.299 ns", "input 10 ns"
-   east, ``scan_in[6]``, input, Metal3, 292.74, clk_core, "unclocked, at most 7.299 ns", "input 10 ns"
-   east, ``scan_out[0]``, output, Metal3, 542.22, clk_core, "unclocked, at most 7.299 ns", "output 10 ns"
-   east, ``scan_out[1]``, output, Metal3, 543.06, clk_core, "unclocked, at most 7.299 ns", "output 10 ns"
-   east, ``scan_out[6]``, output, Metal3, 544.74, clk_core, "unclocked, at most 7.299 ns", "output 10 ns"
-   east, ``scan_out[4]``, output, Metal3, 569.94, clk_core, "unclocked, at most 7.299 ns", "output 10 ns"
-   east, ``scan_out[3]``, output, Metal3, 576.66, clk_core, "unclocked, at most 7.299 ns", "output 10 ns"
-   east, ``scan_out[2]``, output, Metal3, 577.50, clk_core, "unclocked, at most 7.299 ns", "output 10 ns"
-   east, ``scan_out[5]``, output, Metal3, 585.90, clk_core, "unclocked, at most 7.299 ns", "output 10 ns"
-   east, ``scan_en``, input, Metal3, 733.74, , "held at 0", "held at 1"
-   east, ``blk_data[5]``, output, Metal3, 803.46, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[6]``, output, Metal3, 804.30, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[4]``, output, Metal3, 805.14, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[7]``, output, Metal3, 805.98, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``rf_ctrl[1]``, output, Metal3, 809.34, clk_core, "output 3.6 ns", "unclocked, at most 7.299 ns"
-   east, ``rf_ctrl[3]``, output, Metal3, 810.18, clk_core, "output 3.6 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[8]``, output, Metal3, 811.02, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[2]``, output, Metal3, 811.86, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``rf_ctrl[0]``, output, Metal3, 812.70, clk_core, "output 3.6 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[3]``, output, Metal3, 813.54, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``rf_ctrl[2]``, output, Metal3, 814.38, clk_core, "output 3.6 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[9]``, output, Metal3, 815.22, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[24]``, output, Metal3, 816.06, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``clk_core``, input, Metal3, 816.90, , "clock, 7.299 ns", "clock, 50 ns"
-   east, ``blk_data[26]``, output, Metal3, 817.74, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[27]``, output, Metal3, 818.58, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``test_mode``, input, Metal3, 819.42, , "held at 0", "held at 1"
-   east, ``blk_valid``, output, Metal3, 820.26, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_ready``, input, Metal3, 821.10, clk_core, "input 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[10]``, output, Metal3, 821.94, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[1]``, output, Metal3, 822.78, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[11]``, output, Metal3, 823.62, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[0]``, output, Metal3, 824.46, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[25]``, output, Metal3, 825.30, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``core_rst_n``, input, Metal3, 826.14, , "unclocked, at most 7.299 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[16]``, output, Metal3, 826.98, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[17]``, output, Metal3, 827.82, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[30]``, output, Metal3, 828.66, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[15]``, output, Metal3, 829.50, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[28]``, output, Metal3, 830.34, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[29]``, output, Metal3, 831.18, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[14]``, output, Metal3, 832.02, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[31]``, output, Metal3, 832.86, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[12]``, output, Metal3, 833.70, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[13]``, output, Metal3, 834.54, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[23]``, output, Metal3, 835.38, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[22]``, output, Metal3, 836.22, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[21]``, output, Metal3, 837.06, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[20]``, output, Metal3, 837.90, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[19]``, output, Metal3, 838.74, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
-   east, ``blk_data[18]``, output, Metal3, 839.58, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   west, scan_fe, ``scan_in[7]``, input, Metal3, 527.10, 527.10, clk_fe, "unclocked, at most 7.299 ns", "input 10 ns"
+   west, scan_fe, ``scan_out[7]``, output, Metal3, 528.78, 528.78, clk_fe, "unclocked, at most 7.299 ns", "output 10 ns"
+   west, front_end, ``smp_data[0]``, input, Metal3, 533.82, 533.82, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, front_end, ``smp_data[1]``, input, Metal3, 535.50, 535.50, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, front_end, ``smp_data[2]``, input, Metal3, 537.18, 537.18, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, front_end, ``smp_data[3]``, input, Metal3, 538.86, 538.86, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, front_end, ``smp_data[4]``, input, Metal3, 540.54, 540.54, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, front_end, ``smp_data[5]``, input, Metal3, 542.22, 542.22, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, front_end, ``smp_data[6]``, input, Metal3, 543.90, 543.90, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, front_end, ``smp_data[7]``, input, Metal3, 545.58, 545.58, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, front_end, ``smp_data[8]``, input, Metal3, 547.26, 547.26, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, front_end, ``smp_data[9]``, input, Metal3, 548.94, 548.94, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, front_end, ``smp_data[10]``, input, Metal3, 550.62, 550.62, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, front_end, ``smp_data[11]``, input, Metal3, 552.30, 552.30, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, front_end, ``smp_data[12]``, input, Metal3, 553.98, 553.98, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, front_end, ``smp_data[13]``, input, Metal3, 555.66, 555.66, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, front_end, ``smp_data[14]``, input, Metal3, 557.34, 557.34, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, front_end, ``smp_data[15]``, input, Metal3, 559.02, 559.02, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, front_end, ``smp_data[16]``, input, Metal3, 560.70, 560.70, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, front_end, ``smp_data[17]``, input, Metal3, 562.38, 562.38, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, front_end, ``smp_data[18]``, input, Metal3, 564.06, 564.06, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, front_end, ``smp_data[19]``, input, Metal3, 565.74, 565.74, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, front_end, ``smp_data[20]``, input, Metal3, 567.42, 567.42, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, front_end, ``smp_data[21]``, input, Metal3, 569.10, 569.10, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, front_end, ``smp_data[22]``, input, Metal3, 570.78, 570.78, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, front_end, ``smp_data[23]``, input, Metal3, 572.46, 572.46, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, front_end, ``smp_data[24]``, input, Metal3, 574.14, 574.14, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, front_end, ``smp_data[25]``, input, Metal3, 575.82, 575.82, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, front_end, ``smp_data[26]``, input, Metal3, 577.50, 577.50, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, front_end, ``smp_data[27]``, input, Metal3, 579.18, 579.18, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, front_end, ``smp_data[28]``, input, Metal3, 580.86, 580.86, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, front_end, ``smp_data[29]``, input, Metal3, 582.54, 582.54, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, front_end, ``smp_data[30]``, input, Metal3, 584.22, 584.22, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, front_end, ``smp_data[31]``, input, Metal3, 585.90, 585.90, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, front_end, ``smp_data[32]``, input, Metal3, 587.58, 587.58, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, front_end, ``smp_data[33]``, input, Metal3, 589.26, 589.26, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, front_end, ``smp_valid``, input, Metal3, 590.94, 590.94, clk_fe, "input 17 ns", "unclocked, at most 7.299 ns"
+   west, front_end, ``smp_ready``, output, Metal3, 592.62, 592.62, clk_fe, "output 17 ns", "unclocked, at most 7.299 ns"
+   west, fe_clock, ``clk_fe``, input, Metal3, 597.66, 597.66, , "clock, 38.461 ns", "clock, 50 ns"
+   west, fe_clock, ``fe_rst_n``, input, Metal3, 599.34, 599.34, , "unclocked, at most 7.299 ns", "unclocked, at most 7.299 ns"
+   east, scan, ``scan_en``, input, Metal3, 363.30, 363.30, , "held at 0", "held at 1"
+   east, scan, ``test_mode``, input, Metal3, 364.98, 364.98, , "held at 0", "held at 1"
+   east, scan, ``scan_in[0]``, input, Metal3, 366.66, 366.66, clk_core, "unclocked, at most 7.299 ns", "input 10 ns"
+   east, scan, ``scan_out[0]``, output, Metal3, 368.34, 368.34, clk_core, "unclocked, at most 7.299 ns", "output 10 ns"
+   east, scan, ``scan_in[1]``, input, Metal3, 370.02, 370.02, clk_core, "unclocked, at most 7.299 ns", "input 10 ns"
+   east, scan, ``scan_out[1]``, output, Metal3, 371.70, 371.70, clk_core, "unclocked, at most 7.299 ns", "output 10 ns"
+   east, scan, ``scan_in[2]``, input, Metal3, 373.38, 373.38, clk_core, "unclocked, at most 7.299 ns", "input 10 ns"
+   east, scan, ``scan_out[2]``, output, Metal3, 375.06, 375.06, clk_core, "unclocked, at most 7.299 ns", "output 10 ns"
+   east, scan, ``scan_in[3]``, input, Metal3, 376.74, 376.74, clk_core, "unclocked, at most 7.299 ns", "input 10 ns"
+   east, scan, ``scan_out[3]``, output, Metal3, 378.42, 378.42, clk_core, "unclocked, at most 7.299 ns", "output 10 ns"
+   east, scan, ``scan_in[4]``, input, Metal3, 380.10, 380.10, clk_core, "unclocked, at most 7.299 ns", "input 10 ns"
+   east, scan, ``scan_out[4]``, output, Metal3, 381.78, 381.78, clk_core, "unclocked, at most 7.299 ns", "output 10 ns"
+   east, scan, ``scan_in[5]``, input, Metal3, 383.46, 383.46, clk_core, "unclocked, at most 7.299 ns", "input 10 ns"
+   east, scan, ``scan_out[5]``, output, Metal3, 385.14, 385.14, clk_core, "unclocked, at most 7.299 ns", "output 10 ns"
+   east, scan, ``scan_in[6]``, input, Metal3, 386.82, 386.82, clk_core, "unclocked, at most 7.299 ns", "input 10 ns"
+   east, scan, ``scan_out[6]``, output, Metal3, 388.50, 388.50, clk_core, "unclocked, at most 7.299 ns", "output 10 ns"
+   east, core_clock, ``clk_core``, input, Metal3, 562.38, 562.38, , "clock, 7.299 ns", "clock, 50 ns"
+   east, core_clock, ``core_rst_n``, input, Metal3, 564.06, 564.06, , "unclocked, at most 7.299 ns", "unclocked, at most 7.299 ns"
+   east, result, ``blk_data[0]``, output, Metal3, 569.10, 569.10, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, result, ``blk_data[1]``, output, Metal3, 570.78, 570.78, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, result, ``blk_data[2]``, output, Metal3, 572.46, 572.46, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, result, ``blk_data[3]``, output, Metal3, 574.14, 574.14, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, result, ``blk_data[4]``, output, Metal3, 575.82, 575.82, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, result, ``blk_data[5]``, output, Metal3, 577.50, 577.50, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, result, ``blk_data[6]``, output, Metal3, 579.18, 579.18, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, result, ``blk_data[7]``, output, Metal3, 580.86, 580.86, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, result, ``blk_data[8]``, output, Metal3, 582.54, 582.54, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, result, ``blk_data[9]``, output, Metal3, 584.22, 584.22, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, result, ``blk_data[10]``, output, Metal3, 585.90, 585.90, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, result, ``blk_data[11]``, output, Metal3, 587.58, 587.58, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, result, ``blk_data[12]``, output, Metal3, 589.26, 589.26, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, result, ``blk_data[13]``, output, Metal3, 590.94, 590.94, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, result, ``blk_data[14]``, output, Metal3, 592.62, 592.62, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, result, ``blk_data[15]``, output, Metal3, 594.30, 594.30, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, result, ``blk_data[16]``, output, Metal3, 595.98, 595.98, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, result, ``blk_data[17]``, output, Metal3, 597.66, 597.66, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, result, ``blk_data[18]``, output, Metal3, 599.34, 599.34, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, result, ``blk_data[19]``, output, Metal3, 601.02, 601.02, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, result, ``blk_data[20]``, output, Metal3, 602.70, 602.70, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, result, ``blk_data[21]``, output, Metal3, 604.38, 604.38, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, result, ``blk_data[22]``, output, Metal3, 606.06, 606.06, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, result, ``blk_data[23]``, output, Metal3, 607.74, 607.74, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, result, ``blk_data[24]``, output, Metal3, 609.42, 609.42, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, result, ``blk_data[25]``, output, Metal3, 611.10, 611.10, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, result, ``blk_data[26]``, output, Metal3, 612.78, 612.78, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, result, ``blk_data[27]``, output, Metal3, 614.46, 614.46, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, result, ``blk_data[28]``, output, Metal3, 616.14, 616.14, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, result, ``blk_data[29]``, output, Metal3, 617.82, 617.82, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, result, ``blk_data[30]``, output, Metal3, 619.50, 619.50, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, result, ``blk_data[31]``, output, Metal3, 621.18, 621.18, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, result, ``blk_valid``, output, Metal3, 622.86, 622.86, clk_core, "output 2.9 ns", "unclocked, at most 7.299 ns"
+   east, result, ``blk_ready``, input, Metal3, 624.54, 624.54, clk_core, "input 2.9 ns", "unclocked, at most 7.299 ns"
+   east, rf, ``rf_ctrl[0]``, output, Metal3, 629.58, 629.58, clk_core, "output 3.6 ns", "unclocked, at most 7.299 ns"
+   east, rf, ``rf_ctrl[1]``, output, Metal3, 631.26, 631.26, clk_core, "output 3.6 ns", "unclocked, at most 7.299 ns"
+   east, rf, ``rf_ctrl[2]``, output, Metal3, 632.94, 632.94, clk_core, "output 3.6 ns", "unclocked, at most 7.299 ns"
+   east, rf, ``rf_ctrl[3]``, output, Metal3, 634.62, 634.62, clk_core, "output 3.6 ns", "unclocked, at most 7.299 ns"
