@@ -1474,8 +1474,19 @@ Release runs
 
 ``signoff run signoff/pchd.toml --release`` (with ``-D variant=eco1``, ``eco2`` and ``eco3``)
 is run on each level of this run's build folder, one at a time at 8 threads, after the
-whole run. When this record was written the base's release run had started at 21:02 and
-the others had not; their verdicts are added here as they finish.
+whole run. The base's ran from 21:02 to 21:55:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1012 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+   SIGNOFF FAIL pchd-base (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+A release takes no pending item, so the mutant check fails there, and every other check
+passed. In this run, alone on the machine, the proof of mutant 12 (the bmu gate's test
+enable stuck at 1) finished and its line reads ``equivalent``, so the base caught 24 of 30,
+as at 1.2; the whole run's sign-off of the base had 23. ECO 1's release run started at 21:59.
+ECO 2's and ECO 3's release runs were not made in this session.
 
 Not checked
 -----------
