@@ -1485,8 +1485,14 @@ whole run. The base's ran from 21:02 to 21:55:
 A release takes no pending item, so the mutant check fails there, and every other check
 passed. In this run, alone on the machine, the proof of mutant 12 (the bmu gate's test
 enable stuck at 1) finished and its line reads ``equivalent``, so the base caught 24 of 30,
-as at 1.2; the whole run's sign-off of the base had 23. ECO 1's release run started at 21:59.
-ECO 2's and ECO 3's release runs were not made in this session.
+as at 1.2; the whole run's sign-off of the base had 23. ECO 1's ran from 21:59 to 22:46:
+
+.. code-block:: text
+
+   SIGNOFF FAIL pchd-eco1 (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+
+with 24 of 30 mutants caught, and every other check passed. ECO 2's and ECO 3's release
+runs were not made in this session.
 
 Not checked
 -----------
