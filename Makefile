@@ -38,7 +38,7 @@ endef
 
 LAYOUT = $(PNR_CMD) -threads $(THREADS) -exit
 
-.PHONY: floorplan scan pdn global_place spares place report pictures flow check clean cts route gds layout clock_tree layout_picture
+.PHONY: floorplan scan pdn global_place spares place report report-bad pictures flow check clean cts route gds layout clock_tree layout_picture
 
 floorplan: $(NETLIST)
 	$(call stage,floorplan,$(NETLIST) $(RTL_FILES) flow/floorplan.tcl flow/pin_plan.tcl $(FLOW_SHARED),$(LAYOUT) flow/floorplan.tcl)
@@ -60,8 +60,22 @@ place: spares
 	$(call stage,place,$(FLOW_DIR)/spares.odb $(SDC) flow/place.tcl $(FLOW_SHARED),$(LAYOUT) flow/place.tcl)
 
 report: place
-	$(call stage,report,$(FLOW_DIR)/place.odb $(SDC) flow/report.tcl $(FLOW_SHARED),$(LAYOUT) flow/report.tcl)
+	$(call stage,report,$(FLOW_DIR)/place.odb $(SDC) flow/report.tcl flow/timer_counts.tcl $(FLOW_SHARED),$(LAYOUT) flow/report.tcl)
 	@grep -E "^(Setup WNS|Region|Farthest|Unconstrained|FAIL|Placement gates)" $(FLOW_DIR)/report.log
+
+# Show that the placement gate's count fails on a case with exactly one unconstrained endpoint
+BAD_ENDPOINT = tests/cases/one_unconstrained
+
+report-bad:
+	@mkdir -p $(FLOW_DIR)
+	@echo "report-bad: $(BAD_ENDPOINT).v with $(BAD_ENDPOINT).sdc must fail on 1 unconstrained endpoint"
+	@$(PNR_CMD) -exit scripts/unconstrained_bad.tcl > $(FLOW_DIR)/report_bad.log 2>&1 \
+	  && { echo "report-bad: the case passed the gate"; exit 1; }; \
+	grep "^FAIL" $(FLOW_DIR)/report_bad.log; \
+	if [ "$$(grep -c '^FAIL' $(FLOW_DIR)/report_bad.log)" -ne 1 ] \
+	  || ! grep -q '^FAIL: 1 unconstrained endpoint(s)' $(FLOW_DIR)/report_bad.log; then \
+	  echo "report-bad: the case did not fail on exactly 1 unconstrained endpoint"; tail -5 $(FLOW_DIR)/report_bad.log; exit 1; \
+	fi
 
 pictures: place
 	$(call stage,pictures,$(FLOW_DIR)/place.def flow/pictures.tcl $(FLOW_SHARED),$(PICTURE_CMD) -threads $(THREADS) -exit flow/pictures.tcl)
@@ -198,7 +212,7 @@ check: place
 	  > $(FLOW_DIR)/check_bad.log 2>&1 && { echo "check: $(BAD_LAYOUT) passed the check"; exit 1; }; \
 	grep "^Floorplan check failed" $(FLOW_DIR)/check_bad.log || { tail -5 $(FLOW_DIR)/check_bad.log; exit 1; }
 
-flow: check report
+flow: check report report-bad
 
 # Map the spare islands and their reach from the control registers
 spare-map: route

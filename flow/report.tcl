@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] timer_counts.tcl]
 set_thread_count $thread_count
 set report_dir $flow_dir/reports
 file mkdir $report_dir
@@ -126,15 +127,8 @@ foreach group [list $core_clock_port $fe_clock_port] {
 close $path_file
 
 # Count unconstrained endpoints
-sta::redirect_string_begin
-check_setup -verbose -unconstrained_endpoints
-set setup_text [sta::redirect_string_end]
-set unconstrained 0
-regexp {There are ([0-9]+) unconstrained endpoints} $setup_text match unconstrained
+set unconstrained [count_unconstrained_endpoints $report_dir/check_setup.rpt]
 puts "Unconstrained endpoints: $unconstrained"
-set text_file [open $report_dir/check_setup.rpt w]
-puts $text_file $setup_text
-close $text_file
 if {$unconstrained > 0} {
   lappend failures "$unconstrained unconstrained endpoint(s), listed in check_setup.rpt"
 }
