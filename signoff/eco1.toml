@@ -17,10 +17,17 @@ keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopVia1"]
 except = [
   "u_cfg.page_thr*",
-  "u_bbuf0.rd_data*",
-  "u_bbuf1.rd_data*",
+  # Bits 7 to 4 of each burst buffer's capture register; the other 28 of each are in the base
+  "u_bbuf0.rd_data[4]$_DFFE_PP0P_",
+  "u_bbuf0.rd_data[5]$_DFFE_PP0P_",
+  "u_bbuf0.rd_data[6]$_DFFE_PP0P_",
+  "u_bbuf0.rd_data[7]$_DFFE_PP0P_",
+  "u_bbuf1.rd_data[4]$_DFFE_PP0P_",
+  "u_bbuf1.rd_data[5]$_DFFE_PP0P_",
+  "u_bbuf1.rd_data[6]$_DFFE_PP0P_",
+  "u_bbuf1.rd_data[7]$_DFFE_PP0P_",
 ]
-reason = "the false-page guard adds the 16 PAGE_THR registers and the burst-buffer capture bits 7 to 4 that they load from, which the base design had dropped as unread; each joins a free leaf of its clock gate, so only these sinks are new to the tree"
+reason = "the false-page guard adds the 16 PAGE_THR registers and bits 7 to 4 of each burst buffer's capture register, which they load from and which the base design had dropped as unread; each joins a free leaf of its clock gate, so only these 24 sinks are new to the tree"
 
 [[goal]]
 figure = "cells_added"
