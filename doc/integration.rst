@@ -60,8 +60,11 @@ Clocks and resets
 -----------------
 
 ``clk_core`` (137 MHz) and ``clk_fe`` (26 MHz) are independent and asynchronous. Both
-resets are active low and may be asserted at any time. The block synchronizes their
-release itself, so the top level needs no reset synchronizer of its own for them.
+resets are active low and may be asserted at any time. Hold each reset port low for at
+least 5 ns, which is above the shortest clear pulse of the library's flip-flops and
+latches at the slow corner (4.14 ns at its largest slew of 2.51 ns). The block
+synchronizes their release itself, so the top level needs no reset synchronizer of its
+own for them.
 
 From release 1.2, ``clk_core`` enters the block through one root buffer and splits into two
 branches. The trunk gate (``u_trunk_icg``) drives the unit gates, the seven SRAM clock pins
@@ -222,8 +225,8 @@ from the mean in the base, 0.082 ns at ``eco1``, 0.084 ns at ``eco2`` and 0.082 
 ``eco3``, over both modes and every corner.
 
 A decode attempt ends within 1,200 ``clk_core`` cycles of the last sample of the burst
-that started it, while ``blk_ready`` is high. The bench measured at most 950 cycles in
-the sign-off run of every level.
+that started it, with ``blk_ready`` high, and no reset, from 4,000 cycles before that
+last sample. The bench measured at most 950 cycles in the sign-off run of every level.
 
 Power
 -----

@@ -127,9 +127,14 @@ Sample port
 A word is taken on a rising edge of ``clk_fe`` at which ``smp_valid`` and
 ``smp_ready`` are both high. ``smp_data[33]`` marks the first word of a packet (its
 header) and ``smp_data[32]`` its last. ``smp_ready`` is low while either reset port
-is asserted, while the core clears its side of the queue after a clk_fe reset, and
-while no burst buffer is free for the next word. It falls at once when a reset port is
-asserted. ``smp_valid`` may stay high, and a word may be offered on every edge.
+is asserted, while the core clears its side of the queue after a clk_fe reset, while
+the burst buffer next in turn is not free (the front end fills the two in turn), and on
+the edge after a word with a last mark is taken while the other buffer is not free. It
+falls at once when a reset port is asserted. ``smp_valid`` may stay high, and a word
+may be offered on every edge. ``smp_valid`` may fall, and ``smp_data`` change, at any
+edge at which no word is taken. ``clk_fe`` may stop between packets, from the edge
+after a packet's last word, and start again; either reset port may be asserted while it
+is stopped.
 
 Packets
 ^^^^^^^
@@ -205,9 +210,10 @@ Configuration registers
      - never; reserved
 
 Writes take effect in packet order: a burst that arrives after a configuration packet
-is processed with the new values, and one that arrived before it with the old. A
-write to any other address is ignored. Two writes to one register in one packet leave
-the second value. The registers cannot be read back.
+is processed with the new values, and one that arrived before it with the old. The
+writes of a packet are applied in order, one a cycle. A write to any other address is
+ignored. Two writes to one register in one packet leave the second value. The
+registers cannot be read back.
 
 Result port
 -----------
@@ -237,7 +243,8 @@ in which they became ready to send.
      - 0
    * - 0
      - 17:10
-     - longest equalization among the bursts used, in clk_core cycles, at most 255
+     - longest equalization among the bursts used, in clk_core cycles, at most 255; 0
+       when no burst was equalized
    * - 0
      - 9:0
      - the attempt's cycle count, at most 1,023
@@ -272,8 +279,9 @@ Radio control
      - Meaning
    * - 0
      - Stop: rises when an attempt of the current block passes, and stays high until
-       the core takes a burst with another tag. It does not rise for a block that has
-       already ended.
+       the core takes a burst with another tag. It rises in the cycle of the passing
+       attempt's ``rf_ctrl[1]`` pulse. It does not rise for a block that has already
+       ended.
    * - 1
      - Pulses high for one cycle when an attempt ends, passed or failed.
    * - 3:2
@@ -297,7 +305,8 @@ Timing seen at the ports
      - status word bits 9:0
    * - Last sample of a burst at position 1, 2 or 3 (the second to fourth burst) to the
        ``rf_ctrl[1]`` pulse of the attempt that runs after it
-     - at most 1,200 clk_core cycles, with ``blk_ready`` high
+     - at most 1,200 clk_core cycles, with ``blk_ready`` high, and no reset, from 4,000
+       cycles before that last sample
      - at the ports
 
 With ``blk_ready`` low, a record waits, and the next attempt stops before its
@@ -317,7 +326,7 @@ Requests that meet
    * - A burst buffer
      - The front end filling it and the core reading it
      - Cannot meet: a buffer belongs to one side at a time, and the front end waits
-       with ``smp_ready`` low for a free one.
+       with ``smp_ready`` low for the buffer next in turn.
    * - A soft-value bank
      - An equalization writing it and an attempt's forward pass reading it
      - The equalization waits until the forward pass ends.
@@ -341,8 +350,9 @@ Requests that meet
      - The value at the moment of reading is used, as given in the table above. A
        write never changes an equalization or a block already started.
    * - ``rf_ctrl[0]``
-     - A pass of the current block and a header with a new tag on one cycle
-     - The new tag wins: the bit ends low.
+     - A pass of the current block and the core's take of a burst with a new tag
+     - The take never falls in the cycle in which an attempt ends, so the pass comes
+       first, and ``rf_ctrl[0]`` is high for one cycle and then falls.
 
 Resets seen at the ports
 ------------------------
@@ -361,7 +371,8 @@ Resets seen at the ports
      - ``smp_ready`` falls at once. The packet being received and the packets in the
        burst buffers are dropped, and an equalization in progress is aborted. Those
        bursts count as missing. Configuration, blocks, attempts, records and
-       ``rf_ctrl`` carry on.
+       ``rf_ctrl`` carry on. A configuration packet that the core is applying can take
+       effect in part, so send the configuration again after a clk_fe reset.
    * - Either reset released
      - ``smp_ready`` rises within 12 clk_fe cycles once both resets are high, and the
        first word offered is taken on the first edge at which ``smp_ready`` is high.

@@ -266,9 +266,8 @@ flush ends with bit 144.
    * - Equalization, required under 250
      - 240 at most
 
-Equalization is counted from the first read of the burst buffer by the channel
-estimator to the last soft value written, both cycles included. The burst buffer is
-released once its last sample is read.
+The burst buffer is released once its last sample is read. The count of cycles that
+the record gives is defined in Sequencing, Cycle counts.
 
 Decode attempts
 ---------------
@@ -372,7 +371,9 @@ Cycle counts
    minus the cycle in which the equalization was started. The attempt count is the
    number of cycles from its first bank read to its Fire result, both included, less
    the cycles that lie between the end of its forward pass and the start of its
-   traceback. Both counts saturate at the largest value of their field.
+   traceback. Both counts saturate at the largest value of their field. The record
+   carries 195 + ``SOVA_DEPTH`` cycles for an equalization (214 at depth 19, 203 at
+   depth 8) and 465 for an attempt.
 
 Radio control
    ``rf_ctrl[1]`` pulses for one cycle when an attempt ends. ``rf_ctrl[3:2]`` gives the
@@ -391,7 +392,9 @@ Latency
 At the fastest input rate a burst arrives every 827 clk_core cycles (157 words at
 26 MHz). The bound below holds for every burst after which an attempt runs, at
 positions 1 and 2 (the second and third bursts, with early decoding) and 3, and is
-stated with ``blk_ready`` high.
+stated with ``blk_ready`` high, and no reset, from 4,000 cycles before the burst's last
+sample, because a record or an attempt that an earlier stall of ``blk_ready`` held back
+delays the next attempt.
 
 .. list-table:: From the last sample of a burst to the end of the attempt after it (clk_core cycles)
    :header-rows: 1
@@ -434,7 +437,10 @@ A clk_fe reset (``fe_rst_n`` low) resets the clk_fe domain at once. The core see
 through a reset synchronizer followed by a two-stage synchronizer, and then clears
 its side of the packet queue synchronously. An equalization in progress is aborted,
 and the burst counts as missing. Configuration, blocks, attempts and records are
-kept. The clk_fe domain is held in reset until the core has finished that clear, so
+kept. The core applies a configuration packet one write a cycle and stops only when
+the reset reaches it through its synchronizers, so a configuration packet that the core
+is applying can take effect in part; send the configuration again after a clk_fe
+reset. The clk_fe domain is held in reset until the core has finished that clear, so
 the toggles of both sides restart from zero together. Asserting a reset
 asynchronously into live clk_core logic would let registers that sample it in one
 cycle disagree, so clk_core never sees ``fe_rst_n`` except through the synchronizers.
@@ -483,9 +489,16 @@ then ``queue_ready``, are low for at least two cycles. The bounds are:
 
 The pulse is at least 3.5 times the flip-flop's minimum. The second stage of the
 synchronizer needs two clk_fe edges to release, and at most one falls between the two
-pulses, so the front-end registers see one continuous reset. The ``fe_pulse`` case
-drives ``fe_rst_n`` pulses of 0.7 to 12.6 ns at several phases, inside a burst, inside
-a configuration packet, before a header and while the core holds a burst.
+pulses, so the front-end registers see one continuous reset.
+
+Each reset port must be held low for at least 5 ns. That is above the shortest clear
+pulse of every flip-flop and latch of the library at the slow corner, 4.14 ns at its
+largest slew of 2.51 ns, so every register that a port clears sees the pulse. A
+shorter pulse could clear the clk_fe side and miss the core's synchronizer of
+``fe_rst_n``, which would leave the two sides' queue toggles out of step. The
+``fe_pulse`` case drives ``fe_rst_n`` pulses of 5.3, 8.8 and 12.6 ns at several phases,
+inside a burst, inside a configuration packet, before a header and while the core holds
+a burst. Its pulses of 0.7 ns are below that width and show only the zero-delay logic.
 
 ``test_mode`` reaches the clear of the front-end registers by two ways, as the select of
 the bypass and through the term that ignores ``queue_ready`` in test mode. The kit has

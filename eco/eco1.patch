@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -195,9 +195,10 @@ Configuration registers
+@@ -200,20 +200,23 @@ Configuration registers
       - when a burst's equalization starts
     * - 0x02
       - ``PAGE_THR``
@@ -13,7 +13,25 @@
     * - 0x03
       - ``ERASE_THR``
       - 7:0 erasure threshold
-@@ -231,7 +232,7 @@ in which they became ready to send.
+      - 0
+      - never; reserved
+ 
+-Writes take effect in packet order: a burst that arrives after a configuration packet
+-is processed with the new values, and one that arrived before it with the old. The
+-writes of a packet are applied in order, one a cycle. A write to any other address is
+-ignored. Two writes to one register in one packet leave the second value. The
+-registers cannot be read back.
++``CTRL`` and ``TSC`` take effect in packet order: a burst that arrives after a
++configuration packet is processed with the new values, and one that arrived before it
++with the old. The writes of a packet are applied in order, one a cycle. A write to
++``PAGE_THR`` is used by every attempt that ends after it is applied, which can include
++an attempt on a burst that arrived before the packet and a value that a later write of
++the same packet replaces. A write to any other address is ignored. Two writes to one
++register in one packet leave the second value. The registers cannot be read back.
+ 
+ Result port
+ -----------
+@@ -237,7 +240,7 @@ in which they became ready to send.
       - bursts used, bit ``P`` for position ``P``
     * - 0
       - 19
@@ -22,7 +40,7 @@
     * - 0
       - 18
       - 0
-@@ -255,6 +256,13 @@ in which they became ready to send.
+@@ -262,6 +265,13 @@ in which they became ready to send.
  
  The data bits are those of the attempt, whether it passed or not.
  
@@ -36,7 +54,7 @@
  Every block that took at least one burst sends exactly one record, from its passing
  attempt or else from its last attempt. A block that is cut by a clk_core reset sends
  nothing. A record that is being sent when ``core_rst_n`` is asserted ends at once,
-@@ -337,9 +345,10 @@ Requests that meet
+@@ -346,9 +356,10 @@ Requests that meet
       - A final attempt of an ended block and an early attempt of the new block
       - The final attempt runs first, because it became due first.
     * - A configuration register
@@ -45,10 +63,10 @@
       - The value at the moment of reading is used, as given in the table above. A
 -       write never changes an equalization or a block already started.
 +       write to ``CTRL`` or ``TSC`` never changes an equalization or a block already
-+       started. A write to ``PAGE_THR`` is used by every attempt that ends after it.
++       started.
     * - ``rf_ctrl[0]``
-      - A pass of the current block and a header with a new tag on one cycle
-      - The new tag wins: the bit ends low.
+      - A pass of the current block and the core's take of a burst with a new tag
+      - The take never falls in the cycle in which an attempt ends, so the pass comes
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -237,8 +237,9 @@ Traceback
@@ -63,7 +81,7 @@
  
  Equalization
  ------------
-@@ -342,6 +343,18 @@ Block end
+@@ -341,6 +342,18 @@ Block end
     is taken, which is before that burst's equalization, so it runs ahead of the new
     block's early attempts and delays them by at most one attempt.
  
@@ -82,7 +100,7 @@
  Closing
     A block closes when an attempt passes or when its attempt after position 3 ends.
     A due attempt of a closed block is cancelled. The block gets no further attempt.
-@@ -500,7 +513,10 @@ Configuration
+@@ -513,7 +526,10 @@ Configuration
  
  The registers are written by configuration packets (:doc:`interface`). A write
  takes effect when the packet reader applies it, which is after every earlier packet
@@ -94,7 +112,7 @@
  
  .. list-table::
     :header-rows: 1
-@@ -524,7 +540,7 @@ has been taken. Their defaults hold after a clk_core reset.
+@@ -537,7 +553,7 @@ has been taken. Their defaults hold afte
       - ``PAGE_THR``
       - 15:0
       - 0xFFFF
@@ -127,7 +145,7 @@
  PASS_AT_1 = {0x3: True}
  PASS_AT_2 = {0x3: False, 0x7: True}
  PASS_AT_3 = {0x3: False, 0x7: False, 0xF: True}
-@@ -78,6 +86,7 @@ def find_block(target, first_seed, depth, tries=200, **settings):
+@@ -78,6 +86,7 @@ def find_block(target, first_seed, depth
  class Stimulus:
      def __init__(self, header_gap=HEADER_GAP):
          self.entries = []
@@ -501,7 +519,7 @@
    // Register the packet reader's offer
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -58,6 +58,12 @@ with ``$readmemh``. A file that has nothing to hold is empty.
+@@ -60,6 +60,12 @@ with ``$readmemh``. A file that has noth
       - the terminated-path metric (4 hex digits), the six data words as in record
         words 3 to 8, and 1 when the attempt passes
  
@@ -514,7 +532,7 @@
  A word is held on ``smp_data`` with ``smp_valid`` high until the block takes it.
  
  What the bench compares
-@@ -144,6 +150,14 @@ tag.
+@@ -146,6 +152,14 @@ tag.
         ``TSC`` in one packet (0x71), early decoding switched off for block 0x72 and
         on again between its bursts, a training sequence change between the bursts of
         block 0x73, and writes with bits above the register widths (0x74 and 0x75).
@@ -529,7 +547,7 @@
     * - ``malformed``
       - A stray word and a burst that ends early (block 0x80), a burst without its last
         mark and a header inside an open burst (0x81), two configuration packets whose
-@@ -159,7 +173,11 @@ tag.
+@@ -161,7 +175,11 @@ tag.
     * - ``fe_reset``
       - A clk_fe reset inside a burst of block 0xB0, which keeps its failed attempt and
         then passes with position 2 missing. A second reset inside a configuration

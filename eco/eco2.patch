@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -201,9 +201,10 @@ Configuration registers
+@@ -206,17 +206,19 @@ Configuration registers
       - when an attempt ends
     * - 0x03
       - ``ERASE_THR``
@@ -11,19 +11,33 @@
 -     - never; reserved
 +     - when a burst's equalization ends
  
- Writes take effect in packet order: a burst that arrives after a configuration packet
- is processed with the new values, and one that arrived before it with the old. A
-@@ -238,7 +239,8 @@ in which they became ready to send.
+ ``CTRL`` and ``TSC`` take effect in packet order: a burst that arrives after a
+ configuration packet is processed with the new values, and one that arrived before it
+ with the old. The writes of a packet are applied in order, one a cycle. A write to
+-``PAGE_THR`` is used by every attempt that ends after it is applied, which can include
+-an attempt on a burst that arrived before the packet and a value that a later write of
+-the same packet replaces. A write to any other address is ignored. Two writes to one
+-register in one packet leave the second value. The registers cannot be read back.
++``PAGE_THR`` or ``ERASE_THR`` is used by every attempt or equalization that ends after
++it is applied, which can include a burst that arrived before the packet and a value
++that a later write of the same packet replaces. A write to any other address is
++ignored. Two writes to one register in one packet leave the second value. The
++registers cannot be read back.
+ 
+ Result port
+ -----------
+@@ -246,8 +248,8 @@ in which they became ready to send.
       - 0
     * - 0
       - 17:10
--     - longest equalization among the bursts used, in clk_core cycles, at most 255
+-     - longest equalization among the bursts used, in clk_core cycles, at most 255; 0
+-       when no burst was equalized
 +     - longest equalization among the bursts equalized before the attempt, weak bursts
-+       included, in clk_core cycles, at most 255
++       included, in clk_core cycles, at most 255; 0 when no burst was equalized
     * - 0
       - 9:0
       - the attempt's cycle count, at most 1,023
-@@ -263,6 +265,12 @@ before a burst with another tag has been taken. The attempt after position 3, an
+@@ -272,6 +274,12 @@ before a burst with another tag has been
  attempt that ends after its block has ended, pass on the Fire check alone. Only a
  passing attempt closes the block and raises ``rf_ctrl[0]``.
  
@@ -36,7 +50,7 @@
  Every block that took at least one burst sends exactly one record, from its passing
  attempt or else from its last attempt. A block that is cut by a clk_core reset sends
  nothing. A record that is being sent when ``core_rst_n`` is asserted ends at once,
-@@ -285,8 +293,8 @@ Radio control
+@@ -295,8 +303,8 @@ Radio control
     * - 1
       - Pulses high for one cycle when an attempt ends, passed or failed.
     * - 3:2
@@ -47,19 +61,9 @@
  
  Timing seen at the ports
  ------------------------
-@@ -348,7 +356,8 @@ Requests that meet
-      - A write and a burst, block or attempt that reads it
-      - The value at the moment of reading is used, as given in the table above. A
-        write to ``CTRL`` or ``TSC`` never changes an equalization or a block already
--       started. A write to ``PAGE_THR`` is used by every attempt that ends after it.
-+       started. A write to ``PAGE_THR`` is used by every attempt that ends after it,
-+       and a write to ``ERASE_THR`` by every burst whose equalization ends after it.
-    * - ``rf_ctrl[0]``
-      - A pass of the current block and a header with a new tag on one cycle
-      - The new tag wins: the bit ends low.
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -321,14 +321,24 @@ Bursts that are dropped
+@@ -320,14 +320,24 @@ Bursts that are dropped
     taken burst that is still waiting for the equalizer is dropped when its block
     closes.
  
@@ -89,8 +93,8 @@
  
     The set of bursts is read when the attempt starts its forward pass, which gives the
     replacement without a queue. Of two due attempts, the one of the older block always
-@@ -388,15 +398,16 @@ Cycle counts
-    traceback. Both counts saturate at the largest value of their field.
+@@ -389,15 +399,16 @@ Cycle counts
+    depth 8) and 465 for an attempt.
  
  Radio control
 -   ``rf_ctrl[1]`` pulses for one cycle when an attempt ends. ``rf_ctrl[3:2]`` gives the
@@ -115,7 +119,7 @@
  
  Latency
  -------
-@@ -545,7 +556,7 @@ defaults hold after a clk_core reset.
+@@ -558,7 +569,7 @@ defaults hold after a clk_core reset.
       - ``ERASE_THR``
       - 7:0
       - 0
@@ -405,7 +409,7 @@
  endmodule
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -157,7 +157,16 @@ tag.
+@@ -159,7 +159,16 @@ tag.
         is clocked twice after its load, where the packet before block 0x76 clocks it
         once. Block 0x77,
         with early decoding off, ends at block 0x74 and its final attempt passes with

@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -236,7 +236,7 @@ in which they became ready to send.
+@@ -245,7 +245,7 @@ in which they became ready to send.
       - 1 when the attempt passed
     * - 0
       - 18
@@ -9,7 +9,7 @@
     * - 0
       - 17:10
       - longest equalization among the bursts equalized before the attempt, weak bursts
-@@ -265,6 +265,13 @@ before a burst with another tag has been taken. The attempt after position 3, an
+@@ -274,6 +274,13 @@ before a burst with another tag has been
  attempt that ends after its block has ended, pass on the Fire check alone. Only a
  passing attempt closes the block and raises ``rf_ctrl[0]``.
  
@@ -25,7 +25,7 @@
  are read as zero. No early attempt runs after a weak burst at position 1 or 2. The
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -363,7 +363,10 @@ False-page guard
+@@ -362,7 +362,10 @@ False-page guard
     bit of the record and raises ``rf_ctrl[0]``. A Fire check can pass by chance on
     the soft values of two bursts, and the guard keeps such a pass from stopping the
     radio. The default 0xFFFF lets every attempt through, because the metric never
@@ -188,7 +188,7 @@
               record_file_total, attempt_file_total, core_period_ns);
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -56,7 +56,8 @@ with ``$readmemh``. A file that has nothing to hold is empty.
+@@ -58,7 +58,8 @@ with ``$readmemh``. A file that has noth
     * - ``NAME.dec.hex``
       - eight an attempt
       - the terminated-path metric (4 hex digits), the six data words as in record
@@ -198,7 +198,7 @@
  
  A case whose clk_fe reset reaches the core while it reads a configuration packet also
  has ``NAME.cut.hex``, which the bench does not read. Each line gives the index of that
-@@ -155,7 +156,9 @@ tag.
+@@ -157,7 +158,9 @@ tag.
         repeats it in the other bank half. Block 0x7D repeats it after a packet in
         which a ``TSC`` write follows the ``PAGE_THR`` write, so the threshold register
         is clocked twice after its load, where the packet before block 0x76 clocks it
