@@ -31,7 +31,7 @@ Levels
    * - ``base``
      - the frozen RTL, with the spare cells
      - ``build/flow/final.*``
-     - the sign-off run of ``runs/signoff-07.rst``, commit ``c592045``
+     - the sign-off run of ``runs/signoff-08.rst``, commit ``0c9136c``
    * - ``eco1``
      - the base with the false-page guard
      - ``build/eco1/final.*``
@@ -46,9 +46,8 @@ Levels
      - ``build/eco3/final.*``
      - the same run
 
-That run rebuilt every level from a clean checkout in one build folder, continued once
-after ECO 2's frozen exceptions were corrected (``runs/signoff-07.rst``), and ran the
-sign-off command on each. Every check passed but the mutant check, which is open at every
+That run rebuilt every level from a clean checkout in one ``make signoff``
+(``runs/signoff-08.rst``) and ran the sign-off command on each. Every check passed but the mutant check, which is open at every
 level (see What was not checked), so the block is not signed off, and a release run, which
 takes no pending item, gives ``SIGNOFF FAIL`` on that check. The mean
 arrivals come from each level's sign-off run. The clock-tree figures come from the
@@ -631,14 +630,13 @@ What was not checked
 * The IR drop is static, at the workload's average power. No dynamic drop was analysed.
 * Only functional and shift modes are timed. A capture cycle with ``test_mode`` at 1 has
   no constraints of its own.
-* The bench catches 23 of 30 mutants at the base, 24 of 30 at ECO 1, 24 of 30 at ECO 2 and
-  24 of 30 at ECO 3 in the whole run of ``runs/signoff-07.rst``, against a bar of 85%, so the
-  mutant check is open at every level (``tb/pending``). In control logic it catches 17 of 20
-  at the base, 18 of 20 at ECO 1, 18 of 20 at ECO 2 and 18 of 20 at ECO 3. The survivors, in
-  the table below, change no port in any case, and the bench may not be edited. The base's
-  figure is one lower than 1.2's with the same RTL and bench: the bmu gate's test enable
-  stuck at 1 was proved equivalent and redrawn at 1.2, and at ECO 1 and ECO 2 of this run,
-  but its proof ended undecided at the base and at ECO 3 of this run.
+* The bench catches 24 of 30 mutants at every level in the whole run of
+  ``runs/signoff-08.rst``, against a bar of 85%, so the mutant check is open at every level
+  (``tb/pending``). In control logic it catches 17 of 20 at the base, 18 of 20 at ECO 1,
+  18 of 20 at ECO 2 and 18 of 20 at ECO 3. The survivors, in the table below, change no
+  port in any case, and the bench may not be edited. Where the proof of the bmu gate's test
+  enable stuck at 1 ends undecided within its limit, as at the base and ECO 3 of
+  ``runs/signoff-07.rst``, that mutant survives too, and the base reads 23 of 30.
 * Hold margin at the fast corner is small, 0.069 ns in the base, 0.069 ns at ECO 1, 0.068
   ns at ECO 2 and 0.068 ns at ECO 3, and flat timing of the top with this block has not
   been run.
@@ -684,13 +682,13 @@ What was not checked
      - 8
      - 8
 
-The mutant check's survivors of the whole run of ``runs/signoff-07.rst``, as each level's
+The mutant check's survivors of the whole run of ``runs/signoff-08.rst``, as each level's
 ``mutants/mutants.csv`` lists them, with the number at each level (each level draws from
 its own sources, so the numbers differ) and what each changes. Each survivor's line and the
 log of its last run (``mutants/runs/NUMBER.log``, repeated by the ``.log.cmd`` beside it)
 were read: every survivor passed the last case of the bench, and the reasons below come
-from the RTL. "Not drawn" means that the level's draw did not hold the mutant: at the ECO levels the
-bank-enable mutant is the draw's thirty-first, taken only where an earlier one was proved equivalent.
+from the RTL. At the ECO levels the bank-enable mutant is the draw's thirty-first, taken
+because the bmu gate's mutant was proved equivalent.
 
 .. list-table:: Mutant survivors, release 1.3
    :header-rows: 1
@@ -735,17 +733,17 @@ bank-enable mutant is the draw's thirty-first, taken only where an earlier one w
        that the sova gate needs.
    * - ``u_bmu.u_icg.scan_en`` stuck at 1 at ``SCE`` of the bmu gate's cell
      - all
-     - 12
+     - 12, proved equivalent and redrawn
      - 13, proved equivalent and redrawn
      - 13, proved equivalent and redrawn
-     - 13, undecided, survived
+     - 13, proved equivalent and redrawn
      - The bmu clock runs in every cycle that the trunk passes. The bmu's registers keep
        their own enables (``sym_valid`` for the metrics, and ``bm_valid`` follows
        ``sym_valid``), so the extra edges load nothing new; only power differs. The
-       sign-off command proved it equivalent at ECO 1 and ECO 2, and at the base in a
-       mutant-only run of the same RTL (1.2's commit ``a25e27e``), but at the base and at
-       ECO 3 of this run its proof ended undecided within the proof's limit, so it counted
-       as a survivor. Where it was proved, a further mutant was drawn in its place.
+       sign-off command proved it equivalent at every level of this run, and a further
+       mutant was drawn in its place. In the first build of this layout
+       (``runs/signoff-07.rst``) its proof ended undecided within the proof's limit at the
+       base and ECO 3, where it then counted as a survivor.
    * - ``u_bbuf1.rd_pending`` never reset
      - all
      - 14
@@ -770,7 +768,7 @@ bank-enable mutant is the draw's thirty-first, taken only where an earlier one w
      - 28
      - 30
      - 30
-     - not drawn
+     - 30
      - Soft-value bank 1 is enabled in every cycle, so it reads its current address
        whenever it is not written. The deinterleaver tracks its own reads through the
        two-cycle latency and takes bank 1's word only then, so the extra reads reach no

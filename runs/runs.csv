@@ -42,3 +42,7 @@ signoff-07a,eef2f9e,signoff,0.569,0.000,0.069,0,0,629987,39434,"make signoff SIG
 signoff-07,c592045,signoff,0.437,0.000,0.068,0,0,631758,39553,"the signoff-07a build continued from c592045 with make -o signoff-base signoff-eco2 signoff-eco3 SIGNOFF_ARGS=--record, every ECO 2 stage kept: SIGNOFF OPEN at base (+0.837), ECO 1 (+0.569), ECO 2 (+0.438) and ECO 3 (+0.437), open: mutants at each (23/24/24/24 of 30, tb/pending); power 9.394/9.423/9.433/9.434 mW; idle 0.309/0.310/0.310/0.310 mW (3.5%); insertion 2.188/2.254/2.274/2.273 ns, skew 0.264/0.328/0.343/0.343 ns; pins equal to the plan at every level; ECO 1 and ECO 2 added 141 and 150 cells, ECO 3 none with 7 metal and via masks changed; figures of ECO 3 in the columns"
 release-04,c592045,release,0.837,0.000,0.069,0,0,627089,39293,"signoff run --release on the base of the signoff-07 build, alone at 8 threads after it: SIGNOFF FAIL, 29 passed, failed: mutants alone (24 of 30, mutant 12 proved equivalent in this run), which a release does not take from tb/pending; figures of the base in the columns"
 release-04b,c592045,release,0.569,0.000,0.069,0,0,629986,39434,"signoff run -D variant=eco1 --release on ECO 1 of the signoff-07 build, alone at 8 threads after the base's: SIGNOFF FAIL, 30 passed, failed: mutants alone (24 of 30); figures of ECO 1 in the columns"
+signoff-08,0c9136c,signoff,0.437,0.000,0.068,0,0,631758,39553,"make signoff SIGNOFF_ARGS=--record of release 1.3 in one run from a clean checkout, 05:58 to 08:22: SIGNOFF OPEN at base (+0.837), ECO 1 (+0.569), ECO 2 (+0.438) and ECO 3 (+0.437), open: mutants at each (24 of 30 at every level, the bmu gate's mutant proved equivalent everywhere); the placement gate reads a single unconstrained endpoint and make report-bad fails on one; ECO 1's frozen check passed with only its 24 new sinks excepted; layouts and runs/signoff.csv equal to signoff-07's; figures of ECO 3 in the columns"
+release-05,0c9136c,release,0.438,0.000,0.068,0,0,631758,39553,"signoff run -D variant=eco2 --release on ECO 2 of the signoff-08 build, alone at 8 threads after it: SIGNOFF FAIL, 30 passed, failed: mutants alone (24 of 30); figures of ECO 2 in the columns"
+release-05b,0c9136c,release,0.437,0.000,0.068,0,0,631758,39553,"signoff run -D variant=eco3 --release on ECO 3 of the signoff-08 build, alone after ECO 2's: SIGNOFF FAIL, 30 passed, failed: mutants alone (24 of 30); figures of ECO 3 in the columns"
+release-05c,0c9136c,release,0.569,0.000,0.069,0,0,629987,39434,"signoff run -D variant=eco1 --release on ECO 1 of the signoff-08 build, alone after ECO 3's: SIGNOFF FAIL, 30 passed, failed: mutants alone (24 of 30); frozen passed with only ECO 1's 24 new sinks excepted; figures of ECO 1 in the columns"
