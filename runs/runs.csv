@@ -46,3 +46,4 @@ signoff-08,0c9136c,signoff,0.437,0.000,0.068,0,0,631758,39553,"make signoff SIGN
 release-05,0c9136c,release,0.438,0.000,0.068,0,0,631758,39553,"signoff run -D variant=eco2 --release on ECO 2 of the signoff-08 build, alone at 8 threads after it: SIGNOFF FAIL, 30 passed, failed: mutants alone (24 of 30); figures of ECO 2 in the columns"
 release-05b,0c9136c,release,0.437,0.000,0.068,0,0,631758,39553,"signoff run -D variant=eco3 --release on ECO 3 of the signoff-08 build, alone after ECO 2's: SIGNOFF FAIL, 30 passed, failed: mutants alone (24 of 30); figures of ECO 3 in the columns"
 release-05c,0c9136c,release,0.569,0.000,0.069,0,0,629987,39434,"signoff run -D variant=eco1 --release on ECO 1 of the signoff-08 build, alone after ECO 3's: SIGNOFF FAIL, 30 passed, failed: mutants alone (24 of 30); frozen passed with only ECO 1's 24 new sinks excepted; figures of ECO 1 in the columns"
+release-05d,0c9136c,release,0.837,0.000,0.069,0,0,627089,39293,"signoff run --release on the base of the signoff-08 build, alone after ECO 1's: SIGNOFF FAIL, 29 passed, failed: mutants alone (24 of 30); figures of the base in the columns"

@@ -228,9 +228,9 @@ pending list:
 
 Each caught 24 of 30 mutants, with one proved equivalent, and ECO 1's passed its frozen
 check with the narrowed list (``frozen.except allows 24 changes``). The base's release run
-on this layout is the one of ``runs/signoff-07.rst`` (29 passed, failed: mutants, 24 of
-30); a release run of the base on this build folder was started after these and is
-recorded in ``runs/runs.csv`` if it ended within the session.
+followed, from 10:25 to 10:47, and gave ``SIGNOFF FAIL pchd-base (not signed off): 29
+passed; failed: mutants`` with 24 of 30 caught, as on this layout in
+``runs/signoff-07.rst``.
 
 Not checked
 -----------
